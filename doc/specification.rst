@@ -1,0 +1,316 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst    Function, timing and floorplan of the block
+.. ---------------------------------------------------------------------------
+
+==============================
+Tradewind-FFE Specification
+==============================
+
+1 Design
+========
+
+Tradewind-FFE is the transmit feed-forward equalizer and link-training
+controller of one 224G PAM4 lane. On every cycle of the 888 ps main clock it
+takes 96 symbols from the PCS and delivers 96 DAC codes to the serializer,
+which is 106.25 GBd with margin. It never stalls. The block is built on ASAP7
+in two levels: the hardened partition ``ffe_tile``, placed eight times, and the
+top level ``ffe_top``. The top holds the feeder, the coefficient broadcast, the
+training engine, the register ring node, the output transpose and six SRAM
+macros. The ports, the ring protocol and the registers are given in the
+Tradewind-FFE Interface Specification.
+
+The sizes are given in the following table. The tap count TAPS is set once
+from the first synthesis (section 10).
+
+.. table:: Levels
+
+   ============  ==========================  ==================  ==========================================
+   Level         Instances                   Cells (estimate)    Macros
+   ============  ==========================  ==================  ==========================================
+   ``ffe_tile``  8, ``u_tile_0`` to ``_7``   22,000 each         none
+   ``ffe_top``   1                           18,000 of its own   3 fakeram_256x64, 3 fakeram7_256x256
+   Block                                     194,000             6 SRAMs
+   ============  ==========================  ==================  ==========================================
+
+2 Function
+==========
+
+2.1 Symbol sources
+------------------
+
+CTRL.SOURCE selects one of four sources for each word of 96 symbols. The
+result is a level index per symbol (0, 1, 2, 3 for the levels -3, -1, +1,
++3).
+
+*PCS.* Each PCS symbol b = {b1, b0} is Gray mapped to the index
+g = 0, 1, 3, 2 for b = 0, 1, 2, 3, that is 00 to 0, 01 to 1, 11 to 2 and 10 to
+3. With CTRL.PRECODE at 1 the 1/(1+D) precoder then gives
+y(n) = (g(n) - y(n-1)) mod 4, carried from symbol 95 of one word to symbol 0
+of the next. With CTRL.PRECODE at 0 the precoder memory is held at 0, so the
+first precoded symbol after the precoder is enabled uses y(-1) = 0.
+
+*PRBS13Q and PRBS31Q.* The bit sequence p(n) follows
+p(n) = p(n-1) xor p(n-2) xor p(n-12) xor p(n-13) for PRBS13 (polynomial
+1 + x + x^2 + x^12 + x^13) and p(n) = p(n-28) xor p(n-31) for PRBS31 (polynomial
+1 + x^28 + x^31), the polynomials of IEEE 802.3, clause 120.5.11.2. The
+generator starts from all ones (p(-1) to p(-13), or p(-31), equal to 1) on the
+word in which the source changes to it. Symbol i of word w takes the bit pair
+{p(192w+2i), p(192w+2i+1)}, first bit as the most significant, and is Gray
+mapped as above. The patterns are never precoded.
+
+*User pattern.* The three pattern memories hold up to 256 words of 192 bits,
+as level indices, and word w is sent as written. The sequencer sends words 0
+to PAT_LEN in turn and starts again at word 0. It starts at word 0 on the
+word in which the source changes to the pattern.
+
+2.2 Filter
+----------
+
+The taps are c(k) for k = -4 to TAPS-5, signed 8-bit, with four pre-cursors,
+the main tap c(0) and TAPS-5 post-cursors. Output symbol n of the word
+stream is
+
+   s(n) = sum over k of c(k) v(n-k)
+
+where v is the level of input symbol n-k. The top computes the terms -3c,
+-c, +c and +3c of every tap as 10-bit values and broadcasts them, 40 bits a
+tap, ordered by level index. Each tile selects one term per tap and symbol
+and adds the TAPS terms in a pipelined carry-save adder tree and a final
+carry-propagate adder, to a 14-bit sum. The tree has no feedback, which is the
+feed-forward adder-tree structure of the FPGA separable-convolution
+accelerator paper, section on the accumulator design (its Figures 8 and 9).
+
+The sum is shifted right by four with round-half-up, q = floor((s + 8) / 16),
+saturated to -128 to 127, and converted to the offset-binary code q + 128.
+The code's three upper bits drive seven thermometer lines, and its five lower
+bits drive binary segments.
+
+Tile t computes output symbols 12t to 12t+11. Its window is the TAPS+11
+input symbols 12t-(TAPS-5) to 12t+15. Tile 0 therefore uses the last TAPS-5
+symbols of the previous word and tile 7 the first four of the next, so output
+word j is formed only once input word j+1 has arrived.
+
+3 Pipeline and latency
+======================
+
+Every unit boundary is registered, and every tile port is registered inside
+the tile. Edge e counts from the edge that samples PCS word j at the input
+register.
+
+.. table:: Pipeline
+
+   ====  ==================================================================  ======================
+   Edge  Register                                                            Place
+   ====  ==================================================================  ======================
+   0     Input register (``pcs_data``, ``pcs_frame``)                        North band, at the pins
+   1     Gray map and precoder, PRBS words, pattern memory read              North band
+   2     Source select; commit strobe for word j                             North band
+   3     Look-ahead (word j, tail of word j-1); broadcast register on commit North band; tile
+   4     Tile window register; active set loads on a commit                  Tile, north edge
+   5     Term select and first carry-save levels                             Tile
+   6     Last carry-save levels and carry-propagate adder                    Tile
+   7     Round, saturate, encode; tile output register                       Tile, south edge
+   8     Output register in slot order (``ser_data``)                        South band, at the pins
+   ====  ==================================================================  ======================
+
+The latency from the edge that samples PCS word j to the edge that launches
+output word j is 8 cycles, against the limit of 12. The window of word j is
+formed at edge 4 from the look-ahead register (word j), the tail register
+(the last TAPS-5 symbols of word j-1) and the first four symbols of word j+1,
+which reach the source register on edge 3.
+
+4 Tap sets and commit
+=====================
+
+Three tap sets exist. The pending set holds the taps as training and the
+ring have last changed them. The broadcast register in the top holds the
+terms of the set last committed, and each tile's active set is a copy of it.
+
+The commit strobe for word j is registered on edge 2 when word j carries
+``pcs_frame`` and CTRL.FRAME_COMMIT is 1, or when a ring COMMIT is waiting.
+On edge 3 the broadcast register takes the terms of the pending set as it
+stands before that edge, and each tile registers the strobe. On edge 4 each
+tile's active set loads the broadcast while its window register takes the
+window of word j. So output word j is the first word of the new set in every
+tile, no output word mixes two sets, and no multicycle path is involved. A
+training write that lands on edge 3 commits at the next commit.
+
+The active set sits behind a clock gate whose enable is the registered strobe
+or the tile's reset. The main reset loads the preset into the pending set, the
+broadcast register and every active set. The preset is c(0) = 96 and every
+other tap 0, which sends the levels as codes 110, 122, 134 and 146 before any
+training.
+
+5 Training engine
+=================
+
+The engine takes one request at a time from the ``trn_req`` port (formats in
+the Interface Specification, section 3). A request is taken on edge a. On
+edge a+1 the engine reads the pending set and forms the candidate. On edge
+a+2 it evaluates the candidate against the range and the limits. On edge a+3
+it writes an accepted candidate to the pending set and raises
+``trn_sts_valid`` for one cycle. ``trn_req_ready`` is 0 from edge a until the
+status edge, so the next request can be taken on edge a+4.
+
+The checks use two figures, each computed for the current pending set and
+for the candidate:
+
+- swing S = sum of |c(k)| over all taps, 13 bits unsigned,
+- eye E = c(0) - 3 sum over k not 0 of |c(k)|, 14 bits signed.
+
+E is the half-opening of the PAM4 eye in tap units. At 16 taps E reaches
+-128 - 3 * 15 * 128 = -5,888, so 14 bits hold it where 13 would wrap.
+
+A candidate is refused with RANGE when a tap would leave -128 to 127. It is
+refused with SWING when S_cur <= SWING_MAX < S_new, or when
+S_cur > SWING_MAX and S_new > S_cur. It is refused with EYE when
+E_new < EYE_MIN <= E_cur, or when E_cur < EYE_MIN and E_new < E_cur. A
+limit that the current set already breaks therefore refuses only steps that
+move further past it, so training recovers after the ring tightens a limit.
+
+A ring APPLY copies the shadow's ring taps, c(-4) and c(+2) to c(TAPS-5), and
+both limits into the pending set and the limits in force in one cycle. A ring
+PRESET loads the preset into c(-3) to c(+1). Both act only while the engine
+is idle, between two evaluations, and APPLY never changes c(-3) to c(+1).
+The ring cannot write a trained tap.
+
+6 Register ring and bridge
+==========================
+
+The ring node runs on ``ring_clk`` and handles packets as the Interface
+Specification, section 4, describes. An access for this node crosses to the
+main clock by a toggle handshake. The ring side owns a request toggle and
+holds the access (operation, address, write data) stable while the toggle is
+raised. The main side owns an acknowledge toggle and holds the response
+(status, read data) stable while the toggle is returned. Each toggle passes a
+two-flop synchronizer, and the held words are taken only after their
+synchronized toggle has changed.
+
+The request toggle is never reset. A ring reset therefore cannot create or
+repeat a transfer, and a request already raised always completes on the main
+side. While the main domain is in reset, its side copies the synchronized
+request toggle into the acknowledge toggle on every cycle and holds the
+response status at RESET. Every access that meets a main reset is so answered
+with RESET, whether the reset is seen by the ring side or not. A main reset of
+four cycles, shorter than one ring cycle, is handled the same way.
+
+7 Capture
+=========
+
+Three capture memories of 256 words by 256 bits record the codes of 256
+consecutive output words, 768 bits a word. Capture memory k records slots
+32k to 32k+31, so each holds the south band's slots nearest to it. A capture
+starts at the next output word after CAPTURE_NOW, or with the first output
+word of the next commit after CAPTURE_AT_COMMIT. The ring reads the words back
+by CAP_ADDR and CAP_DATA once the capture is done.
+
+8 Clocks, resets and modes
+==========================
+
+The main clock ``clk`` has a period of 888 ps, the whole picosecond at or
+above 1.125 GHz. The ring clock ``ring_clk`` runs at 100 MHz and is
+asynchronous to ``clk``. The only crossing is the ring bridge.
+
+Each domain has its own reset, ``rst_n`` for ``clk`` and ``ring_rst_n`` for
+``ring_clk``. Every register that needs a reset is reset synchronously,
+because the ASAP7 scan flop has no asynchronous reset. The datapath pipeline
+has no reset. The reset sequence is given in the Interface Specification,
+section 7.
+
+The two timing modes are ``func`` and ``shift``. In ``shift`` both clocks run
+at 100 MHz and ``scan_en`` is 1. Scan is full, and no chain mixes clock
+domains: two chains in each tile, 16 chains at the top that each pass through
+one tile chain, and one chain in the ring domain. Clock gates are ASAP7 ICG
+cells behind the wrapper ``ffe_clock_gate``, with the test enable on
+``scan_en``. The clock of each SRAM is gated off while the SRAM is idle.
+``scan_mode`` bypasses the reset synchronizers during test.
+
+9 Units
+=======
+
+The RTL has one module per file. SRAMs, clock gates, reset synchronizers and
+data synchronizers sit behind wrapper modules.
+
+.. table:: Units
+
+   ======================  =====  ==============================================================
+   Unit                    Level  Function
+   ======================  =====  ==============================================================
+   ``ffe_tile_select``     tile   Selects one of four broadcast terms per tap and symbol
+   ``ffe_tile_sum``        tile   Pipelined carry-save adder tree and final adder, 12 sums
+   ``ffe_tile_quant``      tile   Round, saturate, offset binary, thermometer and binary split
+   ``ffe_feeder``          top    Input register, Gray map, precoder, source select, look-ahead, windows
+   ``ffe_prbs``            top    PRBS13Q and PRBS31Q, 192 bits a cycle
+   ``ffe_pattern``         top    User-pattern sequencer over the three pattern SRAMs
+   ``ffe_coef``            top    Pending tap set, term precompute, broadcast and commit
+   ``ffe_training``        top    Request check against range and both limits, status
+   ``ffe_ring_node``       top    Register ring node in the ring clock domain
+   ``ffe_ring_bridge``     top    Toggle handshake into the main clock domain
+   ``ffe_regs``            top    Configuration and status registers in the main clock domain
+   ``ffe_capture``         top    Capture control, code encoder and read-back of the capture SRAMs
+   ``ffe_slot_map``        top    Output registers in serializer slot order
+   ======================  =====  ==============================================================
+
+10 Sizing
+=========
+
+TAPS is set from the first synthesis so that the tile comes nearest its
+estimate of 22,000 cells. The counts at each value tried are recorded here
+once the first synthesis has run.
+
+11 Floorplan
+============
+
+The tile is square, sized for 58% utilization of its placed and routed
+cells. The 22,000 cells at an average of 0.12 um2 give 2,640 um2 synthesized,
+and scan, the clock tree and repair add about 20%, so the tile is about 74 um
+on a side (2,640 x 1.2 / 0.58 = 5,460 um2). The outline is derived again from
+the first full pass. The tile routes on M1 to M6, with supply straps on M5
+and M6 and supply pins on M6.
+
+The top is a 2:1 rectangle routed on M1 to M7, with M8 and M9 for supplies.
+
+.. table:: Top floorplan, first cut
+
+   ============  ===========  ==========================================================================
+   Region        Size (um)    Contents
+   ============  ===========  ==========================================================================
+   Tile array    326 x 158    Four columns of two tiles, 10 um channels; column c holds tile 2c (north) and 2c+1 (south); all R0
+   North band    326 x 35     PCS input flops in symbol order at the edge, feeder under them, coefficient precompute and broadcast registers at the centre
+   South band    326 x 45     Transpose, ``ser_data`` flops in slot order at the edge, capture encoders, clock entry
+   West band     75 x 238     Training, ring node, bridge, registers, scan ports; capture SRAMs 0 and 1 and pattern SRAM 0, pins facing east
+   East band     75 x 238     Capture SRAM 2 and pattern SRAMs 1 and 2, pins facing west
+   Die           476 x 238
+   ============  ===========  ==========================================================================
+
+M7 runs vertically and is the only signal layer over the tiles, so all
+east-west wiring of the top lies in the bands. One third of the M7 tracks
+over the whole block is kept free for the chip's lane clock and front-end
+routes by routing blockages in the floorplan. The south row's inputs cross
+the north row on M7 and in the channels, and the north row's outputs cross
+the south row the same way. The transpose spreads every tile's outputs across
+the full width of the south band, about 580 wires across its centre line.
+
+The clock enters at the centre of the south edge, rises through the central
+channel to the middle of the array, and feeds the tiles by an H-tree and the
+north and south bands by spines. The top's grid has M7 straps over the tiles
+to reach their M6 pins, M8 and M9 straps above, and M5 straps over the SRAMs'
+M4 supply rails. Its supply pins are the M9 straps, fed at points along the
+straps under a 16 um pad on a 50 um grid for each rail.
+
+12 Budgets
+==========
+
+Every main-clock port register sits at its pin and is clocked within 30 ps of
+the mean arrival of the port registers at every corner. With 5% derate,
+27 ps setup uncertainty, about 25 ps of setup and that 30 ps allowance, the
+inside of a PCS input path has about 340 ps, a training input about 300 ps
+and a ``ser_data`` output about 450 ps. The tile's ports leave 60% of the
+period (533 ps) outside the tile on both sides.
+
+The 2% static IR drop is split as 0.4% in the tile and 1.6% at the top,
+because the top carries the whole block's current through its M9 to M7
+stack. Each pattern SRAM counts 2 mW and each capture SRAM 6 mW, and their
+clocks are off in the mission-mode workload. Clock skew across the
+hierarchy, tile registers included, is at most 100 ps, and SLVT cells are at
+most 28% of the cells at each level.
