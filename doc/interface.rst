@@ -104,7 +104,13 @@ refused as a whole.
 
 The checks run in the order RESERVED, RANGE, SWING, EYE, and the first that
 fails gives the result. UPDATED includes a request in which every command is
-hold. A preset is never refused.
+hold. A preset is never refused, and a request with PRESET set gives PRESET
+whatever its commands hold.
+
+MASK marks the taps whose value the request changed for UPDATED and PRESET,
+the taps with command 11 for RESERVED, the taps that would leave -128 to 127
+for RANGE, and the taps that the request would have changed for SWING and
+EYE.
 
 4 Ring protocol
 ===============
@@ -131,7 +137,7 @@ executed in the main clock domain, and its response leaves on
 ``ring_out_data`` with OP 2, HOP 0, the request's TAG and ADDRESS, and the
 STATUS of the access. The response's data word is the read data, or 0 for a
 write or a failed access. A reserved OP with HOP 0 is answered with ERROR and
-is not executed.
+is not executed, and with HOP not 0 it is forwarded like a read or write.
 
 The node holds one packet at a time. ``ring_in_ready`` is 0 from the second
 word of a packet until that packet has left the node as a forwarded packet or
@@ -241,6 +247,7 @@ The outcome of each meeting of two requests is fixed below.
    Ring COMMIT and ``pcs_frame`` on the same word  One commit, of the same pending set.
    Ring COMMIT and a frame on the next word        Two commits, one word apart. Each takes the pending set as it stands on its own edge.
    Ring write of pattern memory while SOURCE = 3   BUSY. The memory and PAT_ADDR are unchanged.
+   Write of PAT_LEN while SOURCE = 3               BUSY. PAT_LEN is unchanged.
    CTRL write to SOURCE = 3 while a pattern write  Order is free. Each ring access completes before the next starts, so the two never overlap.
    CAP_DATA read while STATUS.CAPTURE is 1 or 2    BUSY. CAP_ADDR is unchanged.
    Capture start while STATUS.CAPTURE is 1 or 2    BUSY. The capture in progress goes on.

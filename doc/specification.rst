@@ -47,14 +47,17 @@ g = 0, 1, 3, 2 for b = 0, 1, 2, 3, that is 00 to 0, 01 to 1, 11 to 2 and 10 to
 3. With CTRL.PRECODE at 1 the 1/(1+D) precoder then gives
 y(n) = (g(n) - y(n-1)) mod 4, carried from symbol 95 of one word to symbol 0
 of the next. With CTRL.PRECODE at 0 the precoder memory is held at 0, so the
-first precoded symbol after the precoder is enabled uses y(-1) = 0.
+first precoded symbol after the precoder is enabled uses y(-1) = 0. The
+precoder sits ahead of the source select, so its memory follows the PCS
+words whatever the source is.
 
 *PRBS13Q and PRBS31Q.* The bit sequence p(n) follows
 p(n) = p(n-1) xor p(n-2) xor p(n-12) xor p(n-13) for PRBS13 (polynomial
 1 + x + x^2 + x^12 + x^13) and p(n) = p(n-28) xor p(n-31) for PRBS31 (polynomial
 1 + x^28 + x^31), the polynomials of IEEE 802.3, clause 120.5.11.2. The
 generator starts from all ones (p(-1) to p(-13), or p(-31), equal to 1) on the
-word in which the source changes to it. Symbol i of word w takes the bit pair
+word in which the source changes to it, from any other source including the
+other PRBS. Symbol i of word w takes the bit pair
 {p(192w+2i), p(192w+2i+1)}, first bit as the most significant, and is Gray
 mapped as above. The patterns are never precoded.
 
@@ -74,7 +77,8 @@ stream is
 
 where v is the level of input symbol n-k. The top computes the terms -3c,
 -c, +c and +3c of every tap as 10-bit values and broadcasts them, 40 bits a
-tap, ordered by level index. Each tile selects one term per tap and symbol
+tap. The term of tap index j (c(j-4)) for level index L lies on bits
+40j+10L+9 to 40j+10L of the broadcast. Each tile selects one term per tap and symbol
 and adds the TAPS terms in a pipelined carry-save adder tree and a final
 carry-propagate adder, to a 14-bit sum. The tree has no feedback, which is the
 feed-forward adder-tree structure of the FPGA separable-convolution
