@@ -167,7 +167,7 @@ sign-extended.
    ============  ===================  ======  ============  =========================================================
    Address       Name                 Access  Reset         Fields
    ============  ===================  ======  ============  =========================================================
-   0x0000        ID                   RO      0xFFE0_01xx   7:0 TAPS, 15:8 revision 1, 31:16 0xFFE0
+   0x0000        ID                   RO      0xFFE0_0110   7:0 TAPS (16), 15:8 revision 1, 31:16 0xFFE0
    0x0001        CTRL                 RW      0x0000_0008   1:0 SOURCE, 2 PRECODE, 3 FRAME_COMMIT
    0x0002        COMMAND              WO      .             0 APPLY, 1 PRESET, 2 COMMIT, 3 CAPTURE_NOW, 4 CAPTURE_AT_COMMIT
    0x0003        STATUS               RO      0x0000_0000   1:0 CAPTURE, 2 ENGINE_BUSY
@@ -187,16 +187,17 @@ sign-extended.
    0x0030+j      ACTIVE_TAP j         RO      preset        7:0 c(j-4) of the set last committed
    ============  ===================  ======  ============  =========================================================
 
-Tap index j runs from 0 to TAPS-1, so j = 4 is the main tap c(0). SHADOW_TAP j
-exists only for the ring taps, j = 0 and j = 6 to TAPS-1. An access to
+Tap index j runs from 0 to TAPS-1 (15), so j = 4 is the main tap c(0).
+SHADOW_TAP j exists only for the ring taps, j = 0 and j = 6 to TAPS-1. An access to
 SHADOW_TAP 1 to 5, to any tap index of TAPS or more, or to an unlisted
 address ends with ERROR and changes nothing.
 
 CTRL.SOURCE selects the transmitted symbols: 0 the PCS, 1 PRBS13Q, 2
 PRBS31Q, 3 the user pattern. CTRL.PRECODE enables the 1/(1+D) precoder on the
 PCS source. CTRL.FRAME_COMMIT lets ``pcs_frame`` commit the pending set. A
-write of CTRL takes effect at one word boundary, and every output word is
-formed wholly under the old or wholly under the new setting.
+write of CTRL takes effect at one word boundary: every input word is taken
+wholly under the old or wholly under the new setting. The output words whose
+windows span that boundary see input symbols of both.
 
 COMMAND bits act when written as 1 and read as nothing, since the register is
 write-only. The bits of one write act in this order: APPLY and PRESET in the

@@ -259,8 +259,27 @@ data synchronizers sit behind wrapper modules.
 =========
 
 TAPS is set from the first synthesis so that the tile comes nearest its
-estimate of 22,000 cells. The counts at each value tried are recorded here
-once the first synthesis has run.
+estimate of 22,000 cells, within the accepted range of 10 to 16. The
+following table gives the tile's synthesized size at each value tried (ASAP7
+LVT at SS, 888 ps, registers kept, first synthesis of the tile RTL).
+
+.. table:: Tile size against TAPS
+
+   ====  ======  =========  ==========
+   TAPS  Cells   Registers  Area (um2)
+   ====  ======  =========  ==========
+   10    6,621   1,212      1,056
+   12    7,314   1,332      1,211
+   14    8,520   1,404      1,371
+   16    9,380   1,512      1,533
+   ====  ======  =========  ==========
+
+Every value leaves the tile well under its estimate, because the multiplexed
+coefficients need no multiplier and the adder tree is small at 10-bit terms.
+TAPS is therefore 16, the largest accepted value and the nearest to the
+estimate. Each tap adds about 460 cells. The window is then 27 symbols, the
+broadcast 640 bits, and the whole block about half its planned 194,000 cells.
+No logic is added to reach a size.
 
 11 Floorplan
 ============

@@ -4,7 +4,7 @@
 
 from collections import namedtuple
 
-TAPS           = 12
+TAPS           = 16
 PRE_CURSORS    = 4
 WORD_SYMBOLS   = 96
 WORD_BITS      = 192

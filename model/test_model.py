@@ -157,10 +157,11 @@ class FilterTest(unittest.TestCase):
         words = [rng.getrandbits(m.WORD_BITS) for _ in range(6)]
         flat = [m.LEVELS[s] for w in words for s in m.unpack_symbols(w)]
         codes = m.filter_stream(words, taps)
+        shifts = range(-m.PRE_CURSORS, m.TAPS - m.PRE_CURSORS)
         for j in range(1, 5):
             for n in range(96):
                 position = 96 * j + n
-                total = sum(taps[k + 4] * flat[position - k] for k in range(-4, 8))
+                total = sum(taps[k + m.PRE_CURSORS] * flat[position - k] for k in shifts)
                 self.assertEqual(codes[j - 1][n], m.quantize(total), (j, n))
 
     def test_window_edges(self):
@@ -174,10 +175,13 @@ class FilterTest(unittest.TestCase):
             after = m.filter_sums(*words, taps)
             return [n for n in range(96) if before[n] != after[n]]
 
-        self.assertEqual(changed(0, 88), [])
-        self.assertEqual(changed(0, 89), [0])
-        self.assertEqual(changed(2, 3), [95])
-        self.assertEqual(changed(2, 4), [])
+        post_cursors = m.TAPS - 1 - m.PRE_CURSORS
+        self.assertEqual(changed(0, 95 - post_cursors), [])
+        self.assertEqual(changed(0, 96 - post_cursors), [0])
+        self.assertEqual(changed(0, 95), list(range(post_cursors)))
+        self.assertEqual(changed(2, 0), list(range(96 - m.PRE_CURSORS, 96)))
+        self.assertEqual(changed(2, m.PRE_CURSORS - 1), [95])
+        self.assertEqual(changed(2, m.PRE_CURSORS), [])
 
     def test_slot_codes(self):
         for code in range(256):
@@ -336,10 +340,13 @@ class VectorTest(unittest.TestCase):
             self.assertEqual(mismatch + errors, [])
 
     def test_vector_shapes(self):
+        cases = len(gen_vectors.training_cases())
         expected = {"prbs13q.hex": (64, 48), "prbs31q.hex": (64, 48),
                     "precode_in.hex": (32, 48), "precode_out.hex": (32, 48),
-                    "fir_taps.hex": (12, 2), "fir_levels.hex": (34, 48),
-                    "fir_codes.hex": (32, 192)}
+                    "fir_taps.hex": (m.TAPS, 2), "fir_levels.hex": (34, 48),
+                    "fir_codes.hex": (32, 192), "training.hex": (cases, 16),
+                    "training_sets.hex": (2 * cases, 2 * m.TAPS),
+                    "training_after.hex": (cases, 2 * m.TAPS)}
         for name, (lines, digits) in expected.items():
             with open(os.path.join(gen_vectors.DEFAULT_OUTPUT, name)) as handle:
                 values = [line.strip() for line in handle if not line.startswith("//")]
