@@ -1,0 +1,47 @@
+# ----------------------------------------------------------------------------
+# Makefile    Build, test and sign-off targets of the block
+# ----------------------------------------------------------------------------
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+
+include flow/tile.mk
+include flow/top.mk
+
+PYTHON       ?= python3
+SIGNOFF      ?= signoff
+
+.PHONY: all test model-test bench bench-tile bench-top early check-floorplan ci model signoff clean
+
+all: place-tile place-top
+
+# ---------------------------------------------------------------- Model
+model-test:
+	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
+
+vectors:
+	$(PYTHON) model/gen_vectors.py
+
+model:
+	$(MAKE) -f model/murphi/model.mk model
+
+# ---------------------------------------------------------------- Bench and function checks
+bench: bench-tile bench-top
+
+bench-tile:
+	$(SIGNOFF) run signoff/ffe_tile.toml --only lock,design,bench
+
+bench-top:
+	$(SIGNOFF) run signoff/ffe_top.toml --only lock,design,bench
+
+# ---------------------------------------------------------------- Early sign-off of each level
+early: place-tile synth-top
+	$(SIGNOFF) run signoff/ffe_tile.toml --early build/tile/place.def
+	$(SIGNOFF) run signoff/ffe_top.toml --early build/top/synth/ffe_top.v
+
+# ---------------------------------------------------------------- Continuous integration
+ci:
+	tests/ci.sh
+
+clean:
+	rm -rf build/*
