@@ -45,7 +45,7 @@ floorplan-tile: synth-tile
 		$(call layout,flow/tile/floorplan.tcl,$(TILE_BUILD),$(TILE_BUILD)/floorplan.log,$(TILE_SYNTH)/synth.v))
 
 # ---------------------------------------------------------------- Placement
-TILE_PLACE_IN := $(TILE_BUILD)/floorplan.odb $(TILE_SDC) flow/common.tcl flow/scan_stitch.tcl \
+TILE_PLACE_IN := $(TILE_BUILD)/floorplan.odb $(TILE_SDC) flow/common.tcl flow/checks.tcl flow/scan_stitch.tcl \
                  flow/tile/place.tcl
 
 place-tile: floorplan-tile

@@ -4,6 +4,7 @@
 
 set design_db $::env(FLOW_OUT)/floorplan.odb
 source flow/common.tcl
+source flow/checks.tcl
 set out     $::env(FLOW_OUT)
 set reports $out/reports
 file mkdir $reports
@@ -28,8 +29,13 @@ repair_design
 detailed_placement
 check_placement -verbose
 
+# ---------------------------------------------------------------- Checks
+read_constraints constraints/ffe_tile_func.sdc
+check_constrained
+check_macros
+check_supplies
+
 # ---------------------------------------------------------------- Reports
-read_sdc constraints/ffe_tile_func.sdc
 estimate_parasitics -placement
 report_checks -scenes SS -path_delay max -group_path_count 20 -fields {slew capacitance fanout} \
     > $reports/place_setup_ss.rpt
