@@ -39,6 +39,11 @@ early: place-tile synth-top
 	$(SIGNOFF) run signoff/ffe_tile.toml --early build/tile/place.def
 	$(SIGNOFF) run signoff/ffe_top.toml --early build/top/synth/ffe_top.v
 
+# ---------------------------------------------------------------- Floorplan and scan targets
+check-floorplan: place-tile
+	$(PYTHON) tests/check_floorplan.py --level tile --def build/tile/place.def \
+		--area build/tile/reports/place_area.rpt --script flow/tile/place.tcl
+
 # ---------------------------------------------------------------- Continuous integration
 ci:
 	tests/ci.sh
