@@ -7,6 +7,7 @@ SHELL        := /bin/bash
 
 include flow/tile.mk
 include flow/top.mk
+include tools/eq.mk
 
 PYTHON       ?= python3
 SIGNOFF      ?= signoff
