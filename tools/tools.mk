@@ -7,6 +7,7 @@ TOOLS_MK := 1
 
 FLOW_THREADS ?= 8
 FLOW_VT      ?= L
+FLOW_CPUS    ?=
 MEASURE      := /usr/bin/time -f "wall %e s, peak %M kB"
 
 # ---------------------------------------------------------------- Synthesis
@@ -17,9 +18,12 @@ synthesize = $(MEASURE) -o $(5)/usage.txt \
 	|| { tail -20 $(5)/synth.log; exit 1; }
 
 # ---------------------------------------------------------------- Layout
+# FLOW_CPUS, a list such as 9-14, pins the router to those cores.
+PIN := $(if $(strip $(FLOW_CPUS)),taskset -c $(FLOW_CPUS))
+
 # $(call layout,SCRIPT,OUT,LOG,NETLIST)
 layout = FLOW_OUT=$(2) FLOW_NETLIST=$(4) FLOW_THREADS=$(FLOW_THREADS) FLOW_VT='$(FLOW_VT)' \
-	$(MEASURE) -o $(3).usage laypnr -exit $(1) > $(3) 2>&1 \
+	$(MEASURE) -o $(3).usage $(PIN) laypnr -exit $(1) > $(3) 2>&1 \
 	|| { tail -20 $(3); exit 1; }
 
 endif
