@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# tile.mk    Tile synthesis, floorplan and placement targets
+# tile.mk    Tile synthesis, layout and view targets
 # ----------------------------------------------------------------------------
 
 include tools/tools.mk
@@ -26,7 +26,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth-tile floorplan-tile place-tile
+.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile final-tile views-tile picture-tile
 
 # ---------------------------------------------------------------- Synthesis
 synth-tile:
@@ -52,3 +52,48 @@ place-tile: floorplan-tile
 	$(call stage,$(TILE_BUILD)/place,$(TILE_PLACE_IN), \
 		$(TILE_BUILD)/place.odb $(TILE_BUILD)/place.def, \
 		$(call layout,flow/tile/place.tcl,$(TILE_BUILD),$(TILE_BUILD)/place.log,$(TILE_SYNTH)/synth.v))
+
+# ---------------------------------------------------------------- Clock tree
+TILE_CTS_IN := $(TILE_BUILD)/place.odb $(TILE_SDC) flow/common.tcl flow/checks.tcl flow/tile/cts.tcl
+
+cts-tile: place-tile
+	$(call stage,$(TILE_BUILD)/cts,$(TILE_CTS_IN), \
+		$(TILE_BUILD)/cts.odb $(TILE_BUILD)/cts.def, \
+		$(call layout,flow/tile/cts.tcl,$(TILE_BUILD),$(TILE_BUILD)/cts.log,$(TILE_SYNTH)/synth.v))
+
+# ---------------------------------------------------------------- Routing
+TILE_ROUTE_IN := $(TILE_BUILD)/cts.odb $(TILE_SDC) flow/common.tcl flow/checks.tcl flow/tile/route.tcl
+
+route-tile: cts-tile
+	$(call stage,$(TILE_BUILD)/route,$(TILE_ROUTE_IN), \
+		$(TILE_BUILD)/route.odb, \
+		$(call layout,flow/tile/route.tcl,$(TILE_BUILD),$(TILE_BUILD)/route.log,$(TILE_SYNTH)/synth.v))
+
+# ---------------------------------------------------------------- Fill, checks and GDS
+TILE_FINAL_IN := $(TILE_BUILD)/route.odb $(TILE_SDC) flow/common.tcl flow/checks.tcl flow/tile/finish.tcl
+TILE_FINAL    := $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(TILE_BUILD)/final.gds
+
+final-tile: route-tile
+	$(call stage,$(TILE_BUILD)/final,$(TILE_FINAL_IN),$(TILE_FINAL), \
+		$(call layout,flow/tile/finish.tcl,$(TILE_BUILD),$(TILE_BUILD)/final.log,$(TILE_SYNTH)/synth.v))
+
+# ---------------------------------------------------------------- Views
+# Each corner's timing view is written in a session of its own, so that no
+# other corner's delays leak into it.
+TILE_VIEWS_OUT := $(TILE_BUILD)/views
+TILE_VIEWS_IN  := $(TILE_BUILD)/final.odb $(TILE_SDC) flow/checks.tcl flow/tile/views.tcl
+
+views-tile: final-tile
+	$(call stage,$(TILE_VIEWS_OUT)/views,$(TILE_VIEWS_IN), \
+		$(TILE_VIEWS_OUT)/ffe_tile.lef $(foreach corner,SS TT FF,$(TILE_VIEWS_OUT)/ffe_tile_$(corner).lib), \
+		$(foreach corner,SS TT FF,FLOW_CORNER=$(corner) \
+			$(call layout,flow/tile/views.tcl,$(TILE_BUILD),$(TILE_VIEWS_OUT)/views_$(corner).log,$(TILE_SYNTH)/synth.v) &&) true)
+
+# ---------------------------------------------------------------- Picture
+# The router draws no pictures, so OpenROAD renders the final DEF off screen.
+picture-tile: final-tile
+	$(call stage,$(TILE_BUILD)/picture,$(TILE_BUILD)/final.def flow/picture.tcl, \
+		$(TILE_BUILD)/tile.png, \
+		PICTURE_DEF=$(TILE_BUILD)/final.def PICTURE_PNG=$(TILE_BUILD)/tile.png QT_QPA_PLATFORM=offscreen \
+		$(MEASURE) -o $(TILE_BUILD)/picture.log.usage $(PIN) openroad -no_splash -exit flow/picture.tcl \
+		> $(TILE_BUILD)/picture.log 2>&1 || { tail -20 $(TILE_BUILD)/picture.log; exit 1; })
