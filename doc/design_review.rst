@@ -12,7 +12,8 @@ Tradewind-FFE Design Review
 The architecture plan was reviewed before design work by reviewers who had
 no part in it and read only the requirements and the plan. Each finding
 below was shown with a concrete failing case. A second review of the plan
-against the requirements added the findings R-1 to R-6. The table gives the
+against the requirements added the findings R-1 to R-6, and the Murphi
+models of the protocol added M-1 and M-2. The table gives the
 failing case, its severity, the fix now in the specification, and the bench
 run or flow step that covers it. Bench runs are named by their ``+test``
 argument.
@@ -50,6 +51,10 @@ The findings and their coverage are listed in the following table.
    R-4    serious   A write raised just before a main reset was lost with no answer        Such an access ends with RESET and may or may not have taken effect          Murphi messages model, bench ``reset_main``
    R-5    serious   The eye figure reaches -5,888 at 16 taps and wrapped in 13 bits        Eye figure, EYE_MIN and the comparison are 14-bit signed                    bench ``training``, model tests
    R-6    minor     A ring write of a pattern SRAM while the pattern runs had no slot      Answered BUSY while SOURCE = 3; capture memory reads BUSY while in use      bench ``pattern``, ``capture``
+   M-1    serious   A main reset rewrote the response to RESET while the ring side was     The response register changes only with the acknowledge toggle             Murphi messages model, bench ``reset_main``
+                    sampling an answer already returned
+   M-2    serious   A main reset between two accesses cleared the shadow unseen, so a      The first access after a main reset is answered RESET, not executed          Murphi messages model, bench ``reset_main``
+                    later APPLY committed reset values under an OK
    =====  ========  =====================================================================  ==========================================================================  ==================================
 
 3 Changes to the plan

@@ -274,7 +274,7 @@ at 1, both synchronizers pass their reset pin straight through.
    ================  ==================================================================================
    Reset             Effect
    ================  ==================================================================================
-   ``rst_n``         Clears the datapath control, the pending, broadcast and active sets to the preset, the limits and shadow to their reset values, the registers, the training engine and capture control. A training request taken before ``trn_req_ready`` fell gets its status before the engine resets. Ring accesses that meet the reset are answered with RESET, and a write so answered may or may not have taken effect. The ring node keeps running.
+   ``rst_n``         Clears the datapath control, the pending, broadcast and active sets to the preset, the limits and shadow to their reset values, the registers, the training engine and capture control. A training request taken before ``trn_req_ready`` fell gets its status before the engine resets. Ring accesses that meet the reset, and the first access after it, are answered with RESET, and a write so answered may or may not have taken effect. The ring node keeps running.
    ``ring_rst_n``    Returns the ring node to idle and discards a packet that it holds, including a partly received packet and a response not yet sent. An access already passed to the main domain still completes there. The ring master must restart after a ring reset, which it shares. The main domain keeps running.
    ================  ==================================================================================
 
@@ -283,6 +283,8 @@ ends. From then on every word is computed from the preset until the first
 commit.
 
 The first cycle after ``trn_req_ready`` rises accepts a request normally. The
-first ring packet after ``ring_in_ready`` rises is taken normally. A ring
-access that reaches the main domain in its first cycle out of reset is
-executed normally.
+first ring packet after ``ring_in_ready`` rises is taken normally. The first
+ring access that reaches the main domain after a main reset, in whatever
+cycle, is answered with RESET and not executed, so that the ring learns of
+every main reset and writes its settings again. The next access is executed
+normally.

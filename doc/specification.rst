@@ -190,13 +190,24 @@ raised. The main side owns an acknowledge toggle and holds the response
 two-flop synchronizer, and the held words are taken only after their
 synchronized toggle has changed.
 
-The request toggle is never reset. A ring reset therefore cannot create or
-repeat a transfer, and a request already raised always completes on the main
-side. While the main domain is in reset, its side copies the synchronized
-request toggle into the acknowledge toggle on every cycle and holds the
-response status at RESET. Every access that meets a main reset is so answered
-with RESET, whether the reset is seen by the ring side or not. A main reset of
+The request toggle, the held access and the synchronizer flops on both
+sides are never reset. A ring reset therefore cannot create or repeat a
+transfer, and a request already raised always completes on the main side.
+While the main domain is in reset, its side answers a newly synchronized
+request by writing the status RESET into the response register and copying
+the request toggle into the acknowledge toggle in the same cycle, and acts on
+nothing. The response register changes only on a cycle in which the
+acknowledge toggle changes, so a response already returned is never altered
+under the ring side. Every access that meets a main reset is so answered with
+RESET, whether the reset is seen by the ring side or not, and a main reset of
 four cycles, shorter than one ring cycle, is handled the same way.
+
+A main reset also clears the shadow and the registers, which the ring would
+otherwise not learn of between two accesses. The main side therefore sets a
+flag on every main reset and answers the first access after the reset with
+RESET, without executing it, and then clears the flag. The ring may see RESET
+twice for one reset (once for an access that met it, once for the first access
+after it), and each RESET tells it to write its settings again.
 
 7 Capture
 =========
