@@ -43,3 +43,31 @@ scheme           = "reset"
 from             = ["rst_n", "ring_rst_n"]
 modes            = ["func"]
 reason           = "asynchronous resets pass three-stage synchronizers in their own domain"
+
+# Scan ports in both modes, and the functional budgets held in shift mode too
+[[timing.port]]
+name             = ["scan_in*", "scan_out*"]
+input_pct        = [0.0, 20.0]
+output_pct       = [0.0, 20.0]
+
+[[timing.port]]
+name             = ["pcs_*"]
+modes            = ["shift"]
+input_ns         = [0.0, 0.445]
+
+[[timing.port]]
+name             = ["ser_*"]
+modes            = ["shift"]
+output_ns        = [0.0, 0.355]
+
+[[timing.port]]
+name             = ["trn_*"]
+modes            = ["shift"]
+input_ns         = [0.0, 0.490]
+output_ns        = [0.0, 0.445]
+
+[[timing.port]]
+name             = ["ring_*"]
+modes            = ["shift"]
+input_ns         = [0.0, 4.0]
+output_ns        = [0.0, 4.0]

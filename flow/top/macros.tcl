@@ -1,0 +1,106 @@
+# ----------------------------------------------------------------------------
+# macros.tcl    Tile array, SRAM stacks, keep-outs and blockages
+# ----------------------------------------------------------------------------
+
+# Instances are found by their cell, and numbered by the last index in their
+# name (u_tile_5, u_capture.g_memory[2].u_sram.u_sram).
+proc instances_of {cell} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $cell} continue
+        if {![regexp {([0-9]+)[^0-9]*$} [$inst getName] -> index]} { error "macros: [$inst getName] has no index" }
+        lappend found [list [scan $index %d] $inst]
+    }
+    return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+
+proc place_fixed {inst x y orientation} {
+    place_macro -macro_name [$inst getName] -orientation $orientation -exact \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    $inst setPlacementStatus FIRM
+}
+
+# ---------------------------------------------------------------- Tiles
+# Column c holds tile 2c in the north row and tile 2c+1 in the south row.
+set tiles [instances_of ffe_tile]
+if {[llength $tiles] != 8} { error "macros: [llength $tiles] tiles" }
+foreach inst $tiles {
+    set index [lsearch $tiles $inst]
+    set x [expr {$array_x0 + ($index / 2) * $column_pitch}]
+    set y [expr {$array_y0 + ($index % 2 == 0 ? $row_pitch : 0)}]
+    place_fixed $inst $x $y R0
+}
+
+# ---------------------------------------------------------------- SRAMs
+# The SRAM pins all lie on the cell's west edge on M4. The west stack is
+# mirrored (MY) so that its pins face east, the east stack is not. Each stack
+# stands flush with the core edge, capture SRAMs near the south band and
+# pattern SRAMs near the north band. The gap between capture SRAM 1 and
+# pattern SRAM 0 holds the west pins. SRAMs sit on the M4 track pitch so
+# that their pins meet the tracks.
+set captures [instances_of fakeram7_256x256]
+set patterns [instances_of fakeram_256x64]
+if {[llength $captures] != 3 || [llength $patterns] != 3} { error "macros: [llength $captures] capture and [llength $patterns] pattern SRAMs" }
+
+set m4_pitch   [[$tech findLayer M4] getPitch]
+proc width_of  {inst} { [$inst getMaster] getWidth }
+proc height_of {inst} { [$inst getMaster] getHeight }
+proc floor_to  {value step} { expr {($value / $step) * $step} }
+proc ceil_to   {value step} { expr {(($value + $step - 1) / $step) * $step} }
+
+set capture_0 [lindex $captures 0]
+set capture_1 [lindex $captures 1]
+set capture_2 [lindex $captures 2]
+set pattern_0 [lindex $patterns 0]
+set pattern_1 [lindex $patterns 1]
+set pattern_2 [lindex $patterns 2]
+
+set y [ceil_to $core_y0 $m4_pitch]
+place_fixed $capture_0 $core_x0 $y MY
+set y [ceil_to [expr {$y + [height_of $capture_0] + $sram_gap}] $m4_pitch]
+place_fixed $capture_1 $core_x0 $y MY
+set west_pins_y0 [expr {$y + [height_of $capture_1]}]
+set y [floor_to [expr {$core_y1 - [height_of $pattern_0]}] $m4_pitch]
+place_fixed $pattern_0 $core_x0 $y MY
+set west_pins_y1 $y
+
+set x_east [floor_to [expr {$core_x1 - [width_of $capture_2]}] $site_width]
+place_fixed $capture_2 $x_east [ceil_to $core_y0 $m4_pitch] R0
+set y [floor_to [expr {$core_y1 - [height_of $pattern_2]}] $m4_pitch]
+set x_east [floor_to [expr {$core_x1 - [width_of $pattern_2]}] $site_width]
+place_fixed $pattern_2 $x_east $y R0
+set y [floor_to [expr {$y - $sram_gap - [height_of $pattern_1]}] $m4_pitch]
+place_fixed $pattern_1 $x_east $y R0
+
+# ---------------------------------------------------------------- Keep-outs
+# Halos of 1.08 um (four rows) round every macro, and placement blockages
+# over the tiles with their halos, so that no top cell lands on a tile.
+set halo [um 1.08]
+foreach inst [concat $tiles $captures $patterns] {
+    odb::dbBox_create $inst $halo $halo $halo $halo
+}
+foreach inst $tiles {
+    set box [$inst getBBox]
+    create_blockage -region [lmap v [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                                          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]] {ord::dbu_to_microns $v}]
+}
+
+# The channels between the tiles carry wires, so the placer leaves them
+# free (soft blockages: repair may still put buffers there). Filled with
+# logic they overflow with east-west wires, which cannot cross a tile.
+set between_rows [list $array_x0 [expr {$array_y0 + $tile_height}] $array_x1 [expr {$array_y0 + $row_pitch}]]
+set channels [list $between_rows]
+for {set column 1} {$column < 4} {incr column} {
+    set x [expr {$array_x0 + $column * $column_pitch}]
+    lappend channels [list [expr {$x - $column_pitch + $tile_width}] $array_y0 $x $array_y1]
+}
+foreach channel $channels {
+    create_blockage -soft -region [lmap v $channel {ord::dbu_to_microns $v}]
+}
+
+foreach inst [concat $tiles $captures $patterns] {
+    set box [$inst getBBox]
+    puts [format "macros: %-40s %-16s %-3s (%8.3f, %8.3f) to (%8.3f, %8.3f)" [$inst getName] [[$inst getMaster] getName] \
+        [$inst getOrient] [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}

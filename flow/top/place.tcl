@@ -1,0 +1,52 @@
+# ----------------------------------------------------------------------------
+# place.tcl    Top placement, port buffers, repair and placed timing
+# ----------------------------------------------------------------------------
+
+set design_top ffe_top
+set design_db  $::env(FLOW_OUT)/floorplan.odb
+source flow/common.tcl
+source flow/top/views.tcl
+set out $::env(FLOW_OUT)
+
+read_sdc constraints/ffe_top_func.sdc
+
+# ---------------------------------------------------------------- Port registers
+source flow/top/port_registers.tcl
+
+# ---------------------------------------------------------------- Global placement
+# The tiles, the SRAMs and the port registers stay where they are; the rest
+# of the top's cells are placed round them. The port registers are then
+# freed for legalization and repair.
+global_placement -timing_driven -routability_driven -density 0.6
+foreach inst $held { $inst setPlacementStatus PLACED }
+
+# ---------------------------------------------------------------- Port buffers and repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# ---------------------------------------------------------------- Detailed placement
+# A second round repairs the cells that the improvement moved, and the
+# long paths between the bands, such as the capture read-back from the east
+# SRAM to the west registers, which need repeaters.
+detailed_placement
+improve_placement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement
+
+write_db  $out/place.odb
+write_def $out/place.def
+
+# ---------------------------------------------------------------- Reports
+estimate_parasitics -placement
+# Setup binds at the slow corner, so the worst figures are its own.
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_checks -path_delay max -scenes SS -group_path_count 10 -format end
+report_checks -path_delay max -scenes SS -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+source flow/top/bands.tcl
