@@ -13,9 +13,10 @@ The architecture plan was reviewed before design work by reviewers who had
 no part in it and read only the requirements and the plan. Each finding
 below was shown with a concrete failing case. A second review of the plan
 against the requirements added the findings R-1 to R-6, and the Murphi
-models of the protocol added M-1 and M-2. The table gives the
-failing case, its severity, the fix now in the specification, and the bench
-run or flow step that covers it. Bench runs are named by their ``+test``
+models of the protocol added M-1 and M-2. The first placement of the top
+added F-1, which changes the plan's floorplan. The table gives the failing
+case, its severity, the fix now in the specification, and the bench run or
+flow step that covers it. Bench runs are named by their ``+test``
 argument.
 
 2 Findings
@@ -53,6 +54,9 @@ The findings and their coverage are listed in the following table.
    R-6    minor     A ring write of a pattern SRAM while the pattern runs had no slot      Answered BUSY while SOURCE = 3; capture memory reads BUSY while in use      bench ``pattern``, ``capture``
    M-1    serious   A main reset rewrote the response to RESET while the ring side was     The response register changes only with the acknowledge toggle             Murphi messages model, bench ``reset_main``
                     sampling an answer already returned
+   F-1    serious   At TAPS 16 each tile has 703 inputs; the south row's could not cross   South row mirrored about x and fed from a south copy of the feeder's last    trial global route of the top, project floorplan check
+                    the north row on the 560 free M7 tracks, and the trial route           registers and the broadcast; 330 wires cross the array
+                    overflowed by 10,236
    M-2    serious   A main reset between two accesses cleared the shadow unseen, so a      The first access after a main reset is answered RESET, not executed          Murphi messages model, bench ``reset_main``
                     later APPLY committed reset values under an OK
    =====  ========  =====================================================================  ==========================================================================  ==================================

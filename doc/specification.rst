@@ -108,8 +108,8 @@ register.
    ====  ==================================================================  ======================
    0     Input register (``pcs_data``, ``pcs_frame``)                        North band, at the pins
    1     Gray map and precoder, PRBS words, pattern memory read              North band
-   2     Source select; commit strobe for word j                             North band
-   3     Look-ahead (word j, tail of word j-1); broadcast register on commit North band; tile
+   2     Source select; commit strobe for word j                             North and south bands
+   3     Look-ahead (word j, tail of word j-1); broadcast register on commit North and south bands; tile
    4     Tile window register; active set loads on a commit                  Tile, north edge
    5     Term select and first carry-save levels                             Tile
    6     Last carry-save levels and carry-propagate adder                    Tile
@@ -122,6 +122,11 @@ output word j is 8 cycles, against the limit of 12. The window of word j is
 formed at edge 4 from the look-ahead register (word j), the tail register
 (the last TAPS-5 symbols of word j-1) and the first four symbols of word j+1,
 which reach the source register on edge 3.
+
+The registers of edges 2 and 3 and the commit strobe exist twice with the
+same inputs: a north copy feeds tiles 0, 2, 4 and 6 and a south copy feeds
+tiles 1, 3, 5 and 7 (section 11). The two copies load the same values on the
+same edges, so every tile sees the same words and the same commits.
 
 4 Tap sets and commit
 =====================
@@ -296,34 +301,48 @@ No logic is added to reach a size.
 ============
 
 The tile is square, sized for 58% utilization of its placed and routed
-cells. The 22,000 cells at an average of 0.12 um2 give 2,640 um2 synthesized,
-and scan, the clock tree and repair add about 20%, so the tile is about 74 um
-on a side (2,640 x 1.2 / 0.58 = 5,460 um2). The outline is derived again from
-the first full pass. The tile routes on M1 to M6, with supply straps on M5
-and M6 and supply pins on M6.
+cells. At TAPS = 16 the tile synthesizes to 1,533 um2, and scan, the clock
+tree and repair add about 20%, so the core is 1,533 x 1.2 / 0.58 = 3,172 um2
+and the tile is 57.51 um on a side with its margin. The plan's 74 um came
+from the 22,000-cell estimate. The tile routes on M1 to M6, with supply
+straps on M5 and M6 and supply pins on M6. Its window, coefficient and
+commit pins lie on the north edge and its DAC codes on the south edge, in
+order from west to east.
 
 The top is a 2:1 rectangle routed on M1 to M7, with M8 and M9 for supplies.
+Its height is set by the west stack of two capture SRAMs, pattern SRAM 0 and
+the west pin window (232 um), and its width is twice that. The figures below
+are derived in the floorplan script from the tile's abstract.
 
-.. table:: Top floorplan, first cut
+.. table:: Top floorplan
 
    ============  ===========  ==========================================================================
    Region        Size (um)    Contents
    ============  ===========  ==========================================================================
-   Tile array    326 x 158    Four columns of two tiles, 10 um channels; column c holds tile 2c (north) and 2c+1 (south); all R0
-   North band    326 x 35     PCS input flops in symbol order at the edge, feeder under them, coefficient precompute and broadcast registers at the centre
-   South band    326 x 45     Transpose, ``ser_data`` flops in slot order at the edge, capture encoders, clock entry
-   West band     75 x 238     Training, ring node, bridge, registers, scan ports; capture SRAMs 0 and 1 and pattern SRAM 0, pins facing east
-   East band     75 x 238     Capture SRAM 2 and pattern SRAMs 1 and 2, pins facing west
-   Die           476 x 238
+   Tile array    260 x 127    Four columns of two tiles, channels of 10 um between columns and 12 um between rows; column c holds tile 2c (north, R0) and tile 2c+1 (south, mirrored about the x axis)
+   North band    260 x 46     PCS input flops in symbol order at the edge, feeder under them, north coefficient broadcast at the centre
+   South band    260 x 59     South copy of the feeder's select, look-ahead and tail registers and of the broadcast, transpose, ``ser_data`` flops in slot order at the edge, capture encoders, clock entry
+   West band     about 104    Training, ring node, bridge, registers, scan ports; capture SRAMs 0 and 1 and pattern SRAM 0, pins facing east
+   East band     about 104    Capture SRAM 2 and pattern SRAMs 1 and 2, pins facing west
+   Die           467 x 234
    ============  ===========  ==========================================================================
 
 M7 runs vertically and is the only signal layer over the tiles, so all
 east-west wiring of the top lies in the bands. One third of the M7 tracks
 over the whole block is kept free for the chip's lane clock and front-end
-routes by routing blockages in the floorplan. The south row's inputs cross
-the north row on M7 and in the channels, and the north row's outputs cross
-the south row the same way. The transpose spreads every tile's outputs across
-the full width of the south band, about 580 wires across its centre line.
+routes by routing blockages in the floorplan.
+
+Each tile has 703 inputs at TAPS = 16. Over a 57.51 um tile M7 has 898
+tracks, about 560 once the chip's third and the supply straps are taken, so
+the south row cannot be fed across the north row: the first trial route of
+that floorplan overflowed by 10,236 in the channel between the rows. The
+south row is therefore mirrored about the x axis, so that its inputs face the
+south band, and it is fed from a south copy of the feeder's last registers
+and of the coefficient broadcast. Only the selected word (192 bits), the
+pending set (128 bits) and the commit and frame strobes cross the array to
+reach that copy. The outputs of both rows then cross the south row on M7,
+288 wires a column. The transpose spreads every tile's outputs across the
+full width of the south band, about 580 wires across its centre line.
 
 The clock enters at the centre of the south edge, rises through the central
 channel to the middle of the array, and feeds the tiles by an H-tree and the
