@@ -54,7 +54,7 @@ The findings and their coverage are listed in the following table.
    R-6    minor     A ring write of a pattern SRAM while the pattern runs had no slot      Answered BUSY while SOURCE = 3; capture memory reads BUSY while in use      bench ``pattern``, ``capture``
    M-1    serious   A main reset rewrote the response to RESET while the ring side was     The response register changes only with the acknowledge toggle             Murphi messages model, bench ``reset_main``
                     sampling an answer already returned
-   F-1    serious   At TAPS 16 each tile has 703 inputs; the south row's could not cross   South row mirrored about x and fed from a south copy of the feeder's last    trial global route of the top, project floorplan check
+   F-1    serious   At TAPS 16 each tile has 703 inputs; the south row's could not cross   South row mirrored about x and fed from a south copy of the feeder's last    trial global route, floorplan check, bench ``commit``
                     the north row on the 560 free M7 tracks, and the trial route           registers and the broadcast; 330 wires cross the array
                     overflowed by 10,236
    M-2    serious   A main reset between two accesses cleared the shadow unseen, so a      The first access after a main reset is answered RESET, not executed          Murphi messages model, bench ``reset_main``
@@ -64,10 +64,34 @@ The findings and their coverage are listed in the following table.
 3 Changes to the plan
 =====================
 
-The fixes of R-3 and R-4 replace the plan's cross-domain reset
+The fixes of R-3, R-4, M-1 and M-2 replace the plan's cross-domain reset
 synchronization in the ring bridge. The ring side owns a request toggle that
-no reset clears, and the main side, while in reset, copies the synchronized
-toggle and holds the response status at RESET. A reset of either domain
-therefore neither creates nor repeats a transfer, and every access gets one
-answer. The Murphi messages model checks this rule with a reset of either
-domain at any point.
+no reset clears, and the main side answers every request whose toggle
+differs from its acknowledge toggle: with the access's status out of reset,
+and with RESET, without executing it, in reset. The response register
+changes only with the acknowledge toggle, and the first access after a main
+reset is answered RESET. A reset of either domain therefore neither creates
+nor repeats a transfer, and every access gets one answer. The Murphi messages
+model checks this rule with a reset of either domain at any point.
+
+An independent review of F-1 and of this bridge rule worked the commit of a
+frame word through both copies of the broadcast, a ring COMMIT beside a
+frame, resets and source changes, the wire counts over each row, the bridge
+from a random power-up state, resets of four cycles at every point of an
+access and the reset edges of both accepting ports. It found the points
+below, which the specification now covers.
+
+.. table:: Review of the plan changes
+
+   ====  ========  ========================================================================  ==========================================================================
+   ID    Severity  Failing case                                                              Fix
+   ====  ========  ========================================================================  ==========================================================================
+   C-1   serious   Never-reset bridge flops stay unknown in a four-state simulation, so      The flops are listed with arbitrary power-up values; four-state runs give
+                   every register enable after reset is unknown                              exactly those flops a random two-state start
+   C-2   minor     An access seen before reset but still waiting was never answered if the   The main side answers whenever the toggles differ, in reset or not
+                   rule acted on a toggle edge
+   C-3   minor     The reset edges were ambiguous by one stage                               Interface Specification, section 7, gives every edge by number
+   C-4   minor     A pattern SRAM read feeding the crossing to the south copy took about     The pattern word is registered in the north band at edge 1
+                   870 ps
+   C-5   minor     Nothing tested that both broadcast copies commit on one word              Bench ``commit`` checks every tile's first word of a new set
+   ====  ========  ========================================================================  ==========================================================================

@@ -260,12 +260,14 @@ The outcome of each meeting of two requests is fixed below.
 ========
 
 Each domain's reset is synchronized to its own clock by three stages for both
-assertion and release, and the logic of the domain resets from that output
-through four more register stages. The port that accepts transfers into a
-domain (``trn_req_ready`` or ``ring_in_ready``) falls on the edge after the
-synchronizer output rises, four edges before the logic behind it resets, so a
-training request taken on that edge still gets its status. The port rises on
-the first edge at which the logic behind it is out of reset. A reset must
+assertion and release. Let r be the edge on which the synchronizer output
+rises. The accepting port of the domain (``trn_req_ready`` or
+``ring_in_ready``) is 0 from edge r+1. Four more register stages, loaded on
+edges r+1 to r+4, carry the reset to the logic, whose registers take their
+reset values on edge r+5. A training request taken on edge r+1, the last on
+which ``trn_req_ready`` can still be 1, gets its status on edge r+4. On
+release, with q the edge on which the synchronizer output falls, the logic
+runs from edge q+5 and the accepting port is 1 from edge q+5. A reset must
 be held for at least four cycles of its own running clock. With ``scan_mode``
 at 1, both synchronizers pass their reset pin straight through.
 

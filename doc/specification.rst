@@ -107,7 +107,7 @@ register.
    Edge  Register                                                            Place
    ====  ==================================================================  ======================
    0     Input register (``pcs_data``, ``pcs_frame``)                        North band, at the pins
-   1     Gray map and precoder, PRBS words, pattern memory read              North band
+   1     Gray map and precoder, PRBS words, pattern word                     North band
    2     Source select; commit strobe for word j                             North and south bands
    3     Look-ahead (word j, tail of word j-1); broadcast register on commit North and south bands; tile
    4     Tile window register; active set loads on a commit                  Tile, north edge
@@ -195,21 +195,27 @@ raised. The main side owns an acknowledge toggle and holds the response
 two-flop synchronizer, and the held words are taken only after their
 synchronized toggle has changed.
 
-The request toggle, the held access and the synchronizer flops on both
-sides are never reset. A ring reset therefore cannot create or repeat a
-transfer, and a request already raised always completes on the main side.
-While the main domain is in reset, its side answers a newly synchronized
-request by writing the status RESET into the response register and copying
-the request toggle into the acknowledge toggle in the same cycle, and acts on
-nothing. The response register changes only on a cycle in which the
-acknowledge toggle changes, so a response already returned is never altered
-under the ring side. Every access that meets a main reset is so answered with
-RESET, whether the reset is seen by the ring side or not, and a main reset of
-four cycles, shorter than one ring cycle, is handled the same way.
+The request toggle, the held access, the acknowledge toggle, the response
+register and the synchronizer flops on both sides are never reset, and their
+power-up values are arbitrary. A ring reset therefore cannot create or repeat
+a transfer, and a request already raised always completes on the main side.
 
-A main reset also clears the shadow and the registers, which the ring would
-otherwise not learn of between two accesses. The main side therefore sets a
-flag on every main reset and answers the first access after the reset with
+The main side answers whenever its synchronized request toggle differs from
+its acknowledge toggle. Out of reset it executes the access and then writes
+the response register and copies the toggle in one cycle. While the main
+domain is in reset (the core reset of the Interface Specification, section 7)
+it executes nothing, and writes the status RESET into the response register
+and copies the toggle in one cycle. A completion that finds the toggles equal
+does nothing, so one request is never answered twice. The response register
+changes only on a cycle in which the acknowledge toggle changes, so a
+response already returned is never altered under the ring side. A main reset
+of four cycles, shorter than one ring cycle, is handled the same way, whether
+the ring side sees it or not.
+
+An access that is executed and answered before the main reset reaches the
+bridge is answered OK, and the reset then clears its effect. A main reset also clears the shadow and the registers, which the ring would
+otherwise not learn of. The main side therefore sets a flag on every main
+reset and answers the first access after the reset with
 RESET, without executing it, and then clears the flag. The ring may see RESET
 twice for one reset (once for an access that met it, once for the first access
 after it), and each RESET tells it to write its settings again.
@@ -360,6 +366,16 @@ the mean arrival of the port registers at every corner. With 5% derate,
 inside of a PCS input path has about 340 ps, a training input about 300 ps
 and a ``ser_data`` output about 450 ps. The tile's ports leave 60% of the
 period (533 ps) outside the tile on both sides.
+
+The south copy of the select register takes the output of the source
+select in the north band across the tile array in the cycle from edge 1 to
+edge 2, about 150 to 250 um. With 888 ps, 27 ps uncertainty, 25 ps setup, 5%
+derate, 50 ps clock to output, 40 ps of select and 100 ps of skew, about
+600 ps remain for that wire, against about 250 ps for a repeated M7 wire of
+250 um. The pattern word is registered in the north band at edge 1, one read
+ahead, so that no SRAM read adds to this path. The pending set (128 bits)
+crosses to the south broadcast register in the cycle before a commit and
+keeps about 150 ps after the term precompute.
 
 The 2% static IR drop is split as 0.4% in the tile and 1.6% at the top,
 because the top carries the whole block's current through its M9 to M7
