@@ -41,6 +41,7 @@
       "rtl/ffe_top.sv",
       "tb/models/fakeram_256x64.v",
       "tb/models/fakeram7_256x256.v",
+      "tb/models/icg_cell.v",
       "tb/ffe_tb.sv"
     ],
     "inc": [],
@@ -50,7 +51,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=precode",
+      "+test=prbs",
+      "+test=pattern",
+      "+test=training",
+      "+test=commit",
+      "+test=ring",
+      "+test=capture",
+      "+test=reset_main",
+      "+test=reset_ring"
     ],
     "instance": "dut.u_tile_0"
   },

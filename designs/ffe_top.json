@@ -32,12 +32,28 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "ffe_tb",
-    "files": ["tb/models/fakeram_256x64.v", "tb/models/fakeram7_256x256.v", "tb/ffe_tb.sv"],
+    "files": [
+      "tb/models/fakeram_256x64.v",
+      "tb/models/fakeram7_256x256.v",
+      "tb/models/icg_cell.v",
+      "tb/ffe_tb.sv"
+    ],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=precode",
+      "+test=prbs",
+      "+test=pattern",
+      "+test=training",
+      "+test=commit",
+      "+test=ring",
+      "+test=capture",
+      "+test=reset_main",
+      "+test=reset_ring"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ffe_model.py",

@@ -139,7 +139,8 @@ STATUS of the access. The response's data word is the read data, or 0 for a
 write or a failed access. A reserved OP with HOP 0 is answered with ERROR and
 is not executed, and with HOP not 0 it is forwarded like a read or write.
 
-The node holds one packet at a time. ``ring_in_ready`` is 0 from the second
+A word offered on ``ring_out_data`` stays unchanged while ``ring_out_valid``
+is 1 and ``ring_out_ready`` is 0. The node holds one packet at a time. ``ring_in_ready`` is 0 from the second
 word of a packet until that packet has left the node as a forwarded packet or
 as the second word of its response, so a second packet waits at the upstream
 node. Packets leave in the order in which they arrived.
@@ -173,9 +174,9 @@ sign-extended.
    0x0003        STATUS               RO      0x0000_0000   1:0 CAPTURE, 2 ENGINE_BUSY
    0x0004        TRN_COUNT            RO      0x0000_0000   15:0 accepted requests, 31:16 refused requests, both saturating
    0x0005        SWING_MAX            RW      0x0000_1FFF   12:0 swing limit, unsigned (shadow)
-   0x0006        EYE_MIN              RW      0x0000_2000   13:0 eye limit, signed (shadow)
+   0x0006        EYE_MIN              RW      0xFFFF_E000   13:0 eye limit, signed (shadow)
    0x0007        SWING_MAX_ACTIVE     RO      0x0000_1FFF   12:0 swing limit in force
-   0x0008        EYE_MIN_ACTIVE       RO      0x0000_2000   13:0 eye limit in force
+   0x0008        EYE_MIN_ACTIVE       RO      0xFFFF_E000   13:0 eye limit in force
    0x0009        PAT_LEN              RW      0x0000_0000   7:0 index of the last pattern word
    0x000A        PAT_ADDR             RW      0x0000_0000   7:0 word, 9:8 pattern memory 0 to 2
    0x000B        PAT_DATA_LO          RW      0x0000_0000   31:0 bits 31:0 of the next pattern write
@@ -231,7 +232,11 @@ write with ERROR.
 A read of CAP_DATA returns lane CAP_ADDR[12:8] of captured word CAP_ADDR[7:0],
 then increments the lane, and after lane 23 returns to lane 0 of the next word
 (modulo 256). Lane l holds the codes of slots 4l to 4l+3, slot 4l in bits 7:0.
-A lane number above 23 ends the read with ERROR.
+A lane number above 23 ends the read with ERROR. An access to PAT_DATA_HI or
+CAP_DATA that ends with ERROR or BUSY leaves PAT_ADDR or CAP_ADDR unchanged.
+
+TRN_COUNT counts every request with RESULT UPDATED or PRESET as accepted and
+every other request as refused.
 
 6 Requests that meet on one resource
 ====================================
@@ -280,8 +285,8 @@ at 1, both synchronizers pass their reset pin straight through.
    ``ring_rst_n``    Returns the ring node to idle and discards a packet that it holds, including a partly received packet and a response not yet sent. An access already passed to the main domain still completes there. The ring master must restart after a ring reset, which it shares. The main domain keeps running.
    ================  ==================================================================================
 
-``ser_data`` is not defined for the first nine words after the main reset
-ends. From then on every word is computed from the preset until the first
+``ser_data`` is not defined until edge q+14, nine words after the logic
+leaves reset, which is at most 18 cycles after ``rst_n`` rises. From then on every word is computed from the preset until the first
 commit.
 
 The first cycle after ``trn_req_ready`` rises accepts a request normally. The
