@@ -61,6 +61,9 @@ package ffe_pkg;
   localparam logic [SWING_W-1:0] SWING_MAX_RESET = 13'h1FFF;
   localparam logic [EYE_W-1:0]   EYE_MIN_RESET   = 14'h2000;
 
+  // Width of the limit differences that the training checks use
+  localparam int ROOM_W = 16;
+
   // Ring header codes
   localparam logic [1:0] OP_READ       = 2'd0;
   localparam logic [1:0] OP_WRITE      = 2'd1;

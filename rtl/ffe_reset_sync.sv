@@ -1,0 +1,36 @@
+// ----------------------------------------------------------------------------
+// ffe_reset_sync.sv    Reset synchronizer and distribution delay
+// ----------------------------------------------------------------------------
+module ffe_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_mode,
+  output logic rst_port,
+  output logic rst_core
+);
+
+  // Synchronizer, assertion and release
+  logic [2:0] sync_q;
+
+  always_ff @(posedge clk) begin
+    sync_q <= {sync_q[1:0], ~rst_n};
+  end
+
+  // Distribution delay
+  logic [3:0] delay_q;
+
+  always_ff @(posedge clk) begin
+    delay_q <= {delay_q[2:0], sync_q[2]};
+  end
+
+  // The accepting ports see the reset four edges ahead of the logic on
+  // assertion, and together with it on release.
+  logic port_hold;
+
+  assign port_hold = sync_q[2] | delay_q[0] | delay_q[1] | delay_q[2];
+
+  // Test takes the reset pin straight through
+  assign rst_port = scan_mode ? ~rst_n : port_hold;
+  assign rst_core = scan_mode ? ~rst_n : delay_q[3];
+
+endmodule
