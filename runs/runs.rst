@@ -1,0 +1,25 @@
+.. ---------------------------------------------------------------------------
+.. runs.rst    Table of layout and sign-off runs
+.. ---------------------------------------------------------------------------
+
+====
+Runs
+====
+
+Each row is one run that decided something. Slacks are at SS for setup and
+the worst corner for hold, in ps, from the flow's own reports unless the
+stage is a sign-off run. Overflow is global-route overflow; DRC is the
+router's violation count. The record named in the last column gives the
+paths, the diagnosis and the fix.
+
+.. table:: Runs
+
+   ====  ==========  ==============  ==========  =====  =====  ======  ========  ====  ==========  ===========================
+   Run   Level       Stage reached   Commit      WNS    TNS    Hold    Overflow  DRC   Area (um2)  Record
+   ====  ==========  ==============  ==========  =====  =====  ======  ========  ====  ==========  ===========================
+   1     ffe_tile    placement       a5c7a07     +56    0      .       .         .     1,211 syn   r01_tile_taps.rst (TAPS 12)
+   2     ffe_tile    placement       e295c19     +9     0      .       .         .     1,533 syn   r01_tile_taps.rst (TAPS 16)
+   3     ffe_tile    detailed route  44ab49c     +32    0      +3.6    0         0     1,883       r02_tile_route.rst
+   4     ffe_tile    sign-off        3350876     +41    0      +4.9    0         0     1,865       r03_tile_signoff.rst
+   5     ffe_top     trial route     ce21879     +72    0      .       10,236    .     .           r04_top_trial_route.rst
+   ====  ==========  ==============  ==========  =====  =====  ======  ========  ====  ==========  ===========================
