@@ -38,3 +38,11 @@ hold             = { scan_en = 0, scan_mode = 0 }
 ports            = ["scan_in*", "scan_out*"]
 stage            = "layout"
 reason           = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+[[extra_bench]]
+top              = "ffe_tile_tb"
+files            = ["rtl/ffe_pkg.sv", "rtl/ffe_clock_gate.sv", "rtl/ffe_tile_select.sv",
+                    "rtl/ffe_tile_sum.sv", "rtl/ffe_tile_quant.sv", "rtl/ffe_tile.sv",
+                    "tb/models/icg_cell.v", "tb/ffe_tile_tb.sv"]
+timescale        = "1ns/1ps"
+plusargs         = ["+seed=1", "+seed=2"]
