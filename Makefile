@@ -14,9 +14,12 @@ include tests/checks.mk
 PYTHON       ?= python3
 SIGNOFF      ?= signoff
 
-.PHONY: all test model-test bench bench-tile bench-top early check-floorplan ci model signoff clean
+.PHONY: all test model-test bench bench-tile bench-top early check-floorplan check-floorplan-top ci model signoff clean
 
 all: place-tile place-top
+
+# The top is synthesized against the tile's timing views.
+synth-top: views-tile
 
 # ---------------------------------------------------------------- Model
 model-test:
@@ -46,6 +49,10 @@ early: place-tile synth-top
 check-floorplan: place-tile
 	$(PYTHON) tests/check_floorplan.py --level tile --def build/tile/place.def \
 		--area build/tile/reports/place_area.rpt --script flow/tile/place.tcl
+
+check-floorplan-top: place-top
+	$(PYTHON) tests/check_floorplan.py --level top --def build/top/place.def \
+		--script flow/top/floorplan.tcl --tile-lef $(TILE_LEF)
 
 # ---------------------------------------------------------------- Continuous integration
 ci:

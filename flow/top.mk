@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# top.mk    Top synthesis, floorplan and placement targets
+# top.mk    Top synthesis, floorplan, placement and trial route targets
 # ----------------------------------------------------------------------------
 
 include tools/top.mk
@@ -34,7 +34,7 @@ define stage
 endef
 endif
 
-.PHONY: synth-top floorplan-top place-top
+.PHONY: synth-top floorplan-top place-top groute-top picture-top
 
 # ---------------------------------------------------------------- Synthesis
 synth-top:
@@ -57,9 +57,30 @@ floorplan-top: synth-top
 
 # ---------------------------------------------------------------- Placement
 TOP_PLACE_IN := $(TOP_BUILD)/floorplan.odb $(TOP_SDC) $(TILE_LIBS) \
-                flow/common.tcl flow/top/views.tcl flow/top/place.tcl flow/top/port_registers.tcl flow/top/bands.tcl
+                flow/common.tcl flow/top/views.tcl flow/top/place.tcl flow/top/port_registers.tcl \
+                flow/top/feed_registers.tcl flow/top/bands.tcl
 
 place-top: floorplan-top
 	$(call stage,$(TOP_BUILD)/place,$(TOP_PLACE_IN), \
 		$(TOP_BUILD)/place.odb $(TOP_BUILD)/place.def, \
 		$(call layout,flow/top/place.tcl,$(TOP_BUILD),$(TOP_BUILD)/place.log,$(TOP_SYNTH)/ffe_top.v))
+
+# ---------------------------------------------------------------- Trial global route
+# The floorplan is judged here: the stage fails on any overflow, after it
+# has saved the routed database and the congestion reports.
+TOP_GROUTE_IN := $(TOP_BUILD)/place.odb $(TOP_SDC) $(TILE_LIBS) \
+                 flow/common.tcl flow/top/views.tcl flow/top/groute.tcl
+
+groute-top: place-top
+	$(call stage,$(TOP_BUILD)/groute,$(TOP_GROUTE_IN), \
+		$(TOP_BUILD)/groute.odb $(TOP_BUILD)/groute_overflow.rpt, \
+		$(call layout,flow/top/groute.tcl,$(TOP_BUILD),$(TOP_BUILD)/groute.log,$(TOP_SYNTH)/ffe_top.v))
+
+# ---------------------------------------------------------------- Picture
+# The router draws no pictures, so OpenROAD renders the placed DEF off screen.
+picture-top: place-top
+	$(call stage,$(TOP_BUILD)/picture,$(TOP_BUILD)/place.def $(TILE_LEF) flow/top/picture.tcl, \
+		$(TOP_BUILD)/place.png, \
+		PICTURE_DEF=$(TOP_BUILD)/place.def PICTURE_PNG=$(TOP_BUILD)/place.png QT_QPA_PLATFORM=offscreen \
+		$(MEASURE) -o $(TOP_BUILD)/picture.log.usage $(PIN) openroad -no_splash -exit flow/top/picture.tcl \
+		> $(TOP_BUILD)/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/picture.log; exit 1; })

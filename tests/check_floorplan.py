@@ -17,7 +17,8 @@ PASS_CELL = re.compile(r"^(BUF|INV|HB)\w*_ASAP7_75t_[LRS]+$")
 
 # ---------------------------------------------------------------- DEF reading
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "units": None, "die": None}
+    design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "tracks": defaultdict(list),
+              "units": None, "die": None}
     text = open(path).read()
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
@@ -25,6 +26,10 @@ def read_def(path):
         raise SystemExit(f"{path}: no UNITS or DIEAREA")
     design["units"] = int(units.group(1))
     design["die"] = tuple(int(value) for value in die.groups())
+
+    for axis, start, count, step, layer in re.findall(r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+) ;",
+                                                      text, re.M):
+        design["tracks"][(layer, axis)].append((int(start), int(count), int(step)))
 
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
     for entry in section.group(1).split(";"):
@@ -59,6 +64,28 @@ def read_def(path):
             for rect in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry):
                 design["blockages"].append((layer.group(1) if layer else "PLACEMENT", tuple(map(int, rect))))
     return design
+
+
+def read_macro(path, units):
+    """Size and signal pin rectangles of the one macro in a LEF abstract, in
+    DEF units."""
+    text = open(path).read()
+    size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", text, re.M)
+    if not size:
+        raise SystemExit(f"{path}: no SIZE")
+    pins = {}
+    for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1$", text, re.S | re.M):
+        if re.search(r"USE (POWER|GROUND)", body):
+            continue
+        shape = re.search(r"LAYER (\S+) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;", body)
+        if shape:
+            pins[name] = (shape.group(1), *(round(float(value) * units) for value in shape.groups()[1:]))
+    return round(float(size.group(1)) * units), round(float(size.group(2)) * units), pins
+
+
+def on_track(design, layer, axis, coordinate):
+    return any(coordinate >= start and (coordinate - start) % step == 0 and (coordinate - start) // step < count
+               for start, count, step in design["tracks"][(layer, axis)])
 
 
 # ---------------------------------------------------------------- Scan chains
@@ -154,11 +181,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=["tile", "top"], required=True)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--area", required=True, help="the placement stage's design-area report")
+    parser.add_argument("--area", help="the placement stage's design-area report (tile)")
+    parser.add_argument("--tile-lef", help="the tile's abstract (top)")
     parser.add_argument("--script", required=True, help="the placement script that sets the routing layers")
     parser.add_argument("--utilization", type=float, default=58.0)
     parser.add_argument("--tolerance", type=float, default=4.0)
     arguments = parser.parse_args()
+    if arguments.level == "tile" and not arguments.area:
+        parser.error("--level tile needs --area")
+    if arguments.level == "top" and not arguments.tile_lef:
+        parser.error("--level top needs --tile-lef")
 
     design = read_def(arguments.def_file)
     report = Report()
@@ -186,23 +218,50 @@ def main():
         report.item("scan/coverage", covered == len(flops) and len(set(sum((m for m, _ in chains), []))) == covered,
                     f"{covered} of {len(flops)} scan flops on the chains")
     else:
-        report.item("outline/aspect", abs(width / height - 2.0) < 0.02, f"{width:.2f} x {height:.2f} um")
+        report.item("outline/aspect", x1 - x0 == 2 * (y1 - y0), f"{width:.3f} x {height:.3f} um, exactly 2:1")
+        tile_width, tile_height, tile_pins = read_macro(arguments.tile_lef, units)
         tiles = {name: entry for name, entry in design["components"].items() if entry[0] == "ffe_tile"}
         report.item("tiles/count", len(tiles) == 8, f"{len(tiles)} tiles")
-        report.item("tiles/orientation", all(entry[3] == "N" for entry in tiles.values()),
-                    ", ".join(sorted({entry[3] or "unplaced" for entry in tiles.values()})))
+        report.item("tiles/placed", all(entry[1] is not None for entry in tiles.values()), "all placed")
+        index_of = {name: int(re.search(r"(\d+)$", name).group(1)) for name in tiles}
+        wrong = [name for name, entry in tiles.items() if entry[3] != ("N" if index_of[name] % 2 == 0 else "FS")]
+        report.item("tiles/orientation", not wrong,
+                    "north row N, south row FS" + (f" ({wrong[0]} is {tiles[wrong[0]][3]})" if wrong else ""))
+
         columns = defaultdict(list)
         for name, (_, x, y, _) in tiles.items():
-            index = int(re.search(r"(\d+)$", name).group(1))
-            columns[index // 2].append((index, x, y))
+            columns[index_of[name] // 2].append((index_of[name], x, y))
         rows_good = all(len(members) == 2 and sorted(members)[0][2] > sorted(members)[1][2]
                         and sorted(members)[0][1] == sorted(members)[1][1] for members in columns.values())
         report.item("tiles/columns", len(columns) == 4 and rows_good, "column c holds tile 2c north of tile 2c+1")
-        xs = sorted({x for members in columns.values() for _, x, _ in members})
-        tile_width = None
-        for line in open(arguments.def_file):
-            pass
-        report.item("tiles/placed", all(entry[1] is not None for entry in tiles.values()), "all placed")
+
+        # Channels between the columns and between the rows
+        if len(columns) == 4 and rows_good:
+            xs = [sorted(columns[column])[0][1] for column in range(4)]
+            gaps = [(b - a - tile_width) / units for a, b in zip(xs, xs[1:])]
+            north_y, south_y = sorted(columns[0])[0][2], sorted(columns[0])[1][2]
+            gaps.append((north_y - south_y - tile_height) / units)
+            report.item("tiles/channels", all(0 < gap <= 12.0 for gap in gaps),
+                        "columns " + ", ".join(f"{gap:.3f}" for gap in gaps[:-1]) + f" um, rows {gaps[-1]:.3f} um")
+        else:
+            report.item("tiles/channels", False, "no array of four columns to measure")
+
+        # Every tile pin, as placed, centred on a track of its layer
+        off = []
+        for name, (_, x, y, orient) in tiles.items():
+            if orient not in ("N", "FS"):
+                continue
+            for pin, (layer, px0, py0, px1, py1) in tile_pins.items():
+                if px1 - px0 <= py1 - py0:
+                    axis, centre = "X", x + (px0 + px1) // 2
+                else:
+                    axis, centre = "Y", y + ((py0 + py1) // 2 if orient == "N" else tile_height - (py0 + py1) // 2)
+                if not on_track(design, layer, axis, centre):
+                    off.append(f"{name}/{pin}")
+        report.item("tiles/pins_on_tracks", bool(tiles) and not off,
+                    f"{len(tile_pins) * len(tiles) - len(off)} of {len(tile_pins) * len(tiles)} tile pins on their layer's tracks"
+                    + (f" ({off[0]})" if off else ""))
+
         srams = {name: entry for name, entry in design["components"].items() if entry[0].startswith("fakeram")}
         west = [entry for entry in srams.values() if entry[1] is not None and entry[1] < (x0 + x1) / 2]
         east = [entry for entry in srams.values() if entry[1] is not None and entry[1] >= (x0 + x1) / 2]

@@ -29,17 +29,17 @@ proc lcm {a b} { expr {$a * $b / [gcd $a $b]} }
 set tile_step_x [lcm [lcm $site_width [[$tech findLayer M3] getPitch]] [[$tech findLayer M5] getPitch]]
 
 # ---------------------------------------------------------------- Outline
-# Four columns of two tiles between a west and an east band of 75 um, with a
-# north band of 35 um and a south band of 45 um. Channels between columns
-# are 10 um, rounded to the grid (9.88 to 9.99 um). The channel between the
-# rows is 12 um (11.88 um on the grid), the most the plan allows, because
-# every south-row input that crosses the north row off a free M7 track turns
-# east or west there to reach its pin.
+# Four columns of two tiles, with channels of 10 um between columns, rounded
+# to the grid (9.88 to 9.99 um), and 12 um between the rows (11.88 um on the
+# grid). The south row is mirrored, so the row channel carries only the DAC
+# codes of both rows on their way to M7 over the south row.
 #
-# The west band must also hold two capture SRAMs and a pattern SRAM stacked,
-# with a window of 20 um for the west pins. Where that stack is taller than
-# the tile array and its bands, the north and south bands share the
-# difference in the ratio 35 to 45.
+# The height is set by the west stack of two capture SRAMs and a pattern
+# SRAM with a window of 20 um for the west pins. Where that stack is taller
+# than the array and bands of 35 um north and 45 um south, the north and
+# south bands share the difference in the ratio 35 to 45. The die is exactly
+# twice as wide as it is high, and the array stands in its middle, so the
+# width beyond the array goes to the west and east bands alike.
 set tile_master    [$db findMaster ffe_tile]
 set tile_width     [$tile_master getWidth]
 set tile_height    [$tile_master getHeight]
@@ -49,14 +49,13 @@ set pattern_height [[$db findMaster fakeram_256x64] getHeight]
 set margin        [um 0.54]
 set channel       [um 10]
 set row_channel   [um 12]
-set west_band     [um 75]
-set east_band     [um 75]
 set sram_gap      [um 2.16]
 set pin_window    [um 20]
 set north_band    [um 35]
 set south_band    [um 45]
 set column_pitch  [snap [expr {$tile_width + $channel}] $tile_step_x]
 set row_pitch     [expr {$tile_height + ($row_channel / $row_height) * $row_height}]
+set array_width   [expr {3 * $column_pitch + $tile_width}]
 set array_height  [expr {$row_pitch + $tile_height}]
 
 set west_stack    [expr {2 * $capture_height + $pattern_height + $sram_gap + $pin_window}]
@@ -66,26 +65,31 @@ set south_band    [expr {(($south_band + $short * 45 / 80 + $row_height - 1) / $
 
 set core_x0       $margin
 set core_y0       $margin
-set array_x0      [snap [expr {$core_x0 + $west_band}] $tile_step_x]
 set array_y0      [expr {$core_y0 + $south_band}]
-set array_x1      [expr {$array_x0 + 3 * $column_pitch + $tile_width}]
 set array_y1      [expr {$array_y0 + $array_height}]
-set core_x1       [expr {$core_x0 + [snap [expr {$array_x1 + $east_band - $core_x0}] $site_width]}]
 set core_y1       [expr {$array_y1 + $north_band}]
+set die_height    [expr {$core_y1 + $margin}]
+set die_width     [expr {2 * $die_height}]
+set core_x1       [expr {$die_width - $margin}]
+set array_x0      [snap [expr {($die_width - $array_width) / 2}] $tile_step_x]
+set array_x1      [expr {$array_x0 + $array_width}]
+if {($core_x1 - $core_x0) % $site_width != 0} { error "floorplan: core width is not a whole number of sites" }
 
 initialize_floorplan -site asap7sc7p5t \
-    -die_area  [lmap v [list 0 0 [expr {$core_x1 + $margin}] [expr {$core_y1 + $margin}]] {ord::dbu_to_microns $v}] \
+    -die_area  [lmap v [list 0 0 $die_width $die_height] {ord::dbu_to_microns $v}] \
     -core_area [lmap v [list $core_x0 $core_y0 $core_x1 $core_y1] {ord::dbu_to_microns $v}]
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set die [$block getDieArea]
-puts [format "outline: die %.3f x %.3f um, tile %.3f um, channels %.3f x %.3f um, bands north %.2f south %.2f um, array %.3f x %.3f um at (%.3f, %.3f)" \
+puts [format "outline: die %.3f x %.3f um, tile %.3f um, channels %.3f x %.3f um, array %.3f x %.3f um at (%.3f, %.3f)" \
     [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]] [ord::dbu_to_microns $tile_width] \
     [ord::dbu_to_microns [expr {$column_pitch - $tile_width}]] [ord::dbu_to_microns [expr {$row_pitch - $tile_height}]] \
-    [ord::dbu_to_microns $north_band] [ord::dbu_to_microns $south_band] \
-    [ord::dbu_to_microns [expr {$array_x1 - $array_x0}]] [ord::dbu_to_microns [expr {$array_y1 - $array_y0}]] \
+    [ord::dbu_to_microns $array_width] [ord::dbu_to_microns $array_height] \
     [ord::dbu_to_microns $array_x0] [ord::dbu_to_microns $array_y0]]
+puts [format "outline: bands north %.2f south %.2f west %.2f east %.2f um" \
+    [ord::dbu_to_microns $north_band] [ord::dbu_to_microns $south_band] \
+    [ord::dbu_to_microns [expr {$array_x0 - $core_x0}]] [ord::dbu_to_microns [expr {$core_x1 - $array_x1}]]]
 
 # ---------------------------------------------------------------- Chip routes on M7
 # A third of the M7 tracks over the whole block stays free for the chip's

@@ -21,15 +21,48 @@ proc place_fixed {inst x y orientation} {
 }
 
 # ---------------------------------------------------------------- Tiles
-# Column c holds tile 2c in the north row and tile 2c+1 in the south row.
+# Column c holds tile 2c in the north row and tile 2c+1 in the south row. The
+# south row is mirrored about the x axis (DEF FS), so its window, coefficient
+# and commit pins face the south band and its DAC codes the row channel.
 set tiles [instances_of ffe_tile]
 if {[llength $tiles] != 8} { error "macros: [llength $tiles] tiles" }
 foreach inst $tiles {
     set index [lsearch $tiles $inst]
     set x [expr {$array_x0 + ($index / 2) * $column_pitch}]
-    set y [expr {$array_y0 + ($index % 2 == 0 ? $row_pitch : 0)}]
-    place_fixed $inst $x $y R0
+    if {$index % 2 == 0} {
+        place_fixed $inst $x [expr {$array_y0 + $row_pitch}] R0
+    } else {
+        place_fixed $inst $x $array_y0 MX
+    }
 }
+
+# Every signal pin of every tile, as placed, must be centred on a track of
+# its layer, so that the top's wires meet it without a jog.
+set off_track 0
+foreach inst $tiles {
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+        set name  [$layer getName]
+        set box   [$iterm getBBox]
+        if {![info exists tracks($name)]} {
+            set grid [$block findTrackGrid $layer]
+            set tracks($name) [expr {[$layer getDirection] eq "VERTICAL" ? [$grid getGridX] : [$grid getGridY]}]
+        }
+        if {[$layer getDirection] eq "VERTICAL"} {
+            set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        } else {
+            set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {[lsearch -sorted -integer $tracks($name) $centre] < 0} {
+            if {$off_track < 5} { puts "macros: [$inst getName]/[$mterm getName] is off the $name tracks" }
+            incr off_track
+        }
+    }
+}
+if {$off_track} { error "macros: $off_track tile pins are off the tracks" }
+puts "macros: every tile pin is on a track"
 
 # ---------------------------------------------------------------- SRAMs
 # The SRAM pins all lie on the cell's west edge on M4. The west stack is

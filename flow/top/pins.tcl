@@ -44,8 +44,9 @@ proc free_tracks {layer_name low high} {
 
 # Pins in the order given, spread evenly between two coordinates. Each pin
 # takes the free track at or past its share that comes first on any of the
-# layers, keeping two tracks from the last pin of that layer, so the order
-# holds along the edge and pins crowd no blockage.
+# layers, keeping two tracks from the last pin of that layer and past the
+# last pin of any layer, so the order holds along the edge and pins crowd
+# no blockage.
 proc place_edge {names layers low high edge} {
     global free_on
     set die [[ord::get_db_block] getDieArea]
@@ -56,12 +57,13 @@ proc place_edge {names layers low high edge} {
         set least($layer) [expr {2 * [[[[ord::get_db] getTech] findLayer $layer] getPitch]}]
     }
     set slot 0
+    set previous -1000000
     foreach name $names {
         set target [expr {$low + ($slot + 0.5) * ($high - $low) / $count}]
         set best ""
         foreach layer $layers {
             set tracks $free_on($layer)
-            set from [expr {max($target, $last($layer) + $least($layer))}]
+            set from [expr {max($target, $last($layer) + $least($layer), $previous + 1)}]
             while {$next($layer) < [llength $tracks] && [lindex $tracks $next($layer)] < $from} { incr next($layer) }
             if {$next($layer) >= [llength $tracks]} continue
             set track [lindex $tracks $next($layer)]
@@ -69,7 +71,6 @@ proc place_edge {names layers low high edge} {
         }
         if {$best eq ""} { error "pins: no track left for $name" }
         lassign $best layer track
-        set last($layer) $track
         set track [ord::dbu_to_microns $track]
         switch $edge {
             north { set location [list $track [ord::dbu_to_microns [$die yMax]]] }
@@ -77,6 +78,13 @@ proc place_edge {names layers low high edge} {
             west  { set location [list [ord::dbu_to_microns [$die xMin]] $track] }
         }
         place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+
+        # The pin can land a track or two past the one asked for, where that
+        # one is too near a blockage, so the next pin counts from where it is.
+        set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+        set placed [expr {$edge eq "west" ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+        set last($layer) $placed
+        set previous $placed
         incr slot
     }
 }

@@ -10,13 +10,14 @@ set out $::env(FLOW_OUT)
 
 read_sdc constraints/ffe_top_func.sdc
 
-# ---------------------------------------------------------------- Port registers
+# ---------------------------------------------------------------- Port and feed registers
 source flow/top/port_registers.tcl
+source flow/top/feed_registers.tcl
 
 # ---------------------------------------------------------------- Global placement
-# The tiles, the SRAMs and the port registers stay where they are; the rest
-# of the top's cells are placed round them. The port registers are then
-# freed for legalization and repair.
+# The tiles, the SRAMs, the port registers and the tile feed registers stay
+# where they are; the rest of the top's cells are placed round them. The
+# registers are then freed for legalization and repair.
 global_placement -timing_driven -routability_driven -density 0.6
 foreach inst $held { $inst setPlacementStatus PLACED }
 

@@ -39,44 +39,55 @@ proc port_register {bterm} {
 }
 
 # ---------------------------------------------------------------- Rows
-# Free stretches of each row, with the taps and endcaps already taken out.
+# Each row piece keeps a string with one character a site, 1 where a cell
+# stands, so that a search for room stays quick with thousands of cells.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
     lappend rows [list [$box yMin] [$box xMin] [$box xMax] $row]
+    set used($row) [string repeat 0 [expr {([$box xMax] - [$box xMin]) / $site_width}]]
+    dict lappend rows_at [$box yMin] [list [$box xMin] [$box xMax] $row]
 }
 set rows [lsort -integer -index 0 $rows]
+
+proc take {y x0 x1} {
+    global rows_at used site_width
+    if {![dict exists $rows_at $y]} return
+    foreach piece [dict get $rows_at $y] {
+        lassign $piece row_x0 row_x1 row
+        if {$x1 <= $row_x0 || $x0 >= $row_x1} continue
+        set first [expr {(max($x0, $row_x0) - $row_x0) / $site_width}]
+        set last  [expr {(min($x1, $row_x1) - $row_x0 + $site_width - 1) / $site_width - 1}]
+        set used($row) [string replace $used($row) $first $last [string repeat 1 [expr {$last - $first + 1}]]]
+    }
+}
+
 foreach inst [$block getInsts] {
     if {![$inst isPlaced] || [$inst isBlock]} continue
     set box [$inst getBBox]
-    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    take [$box yMin] [$box xMin] [$box xMax]
 }
 
-proc is_free {y x0 x1} {
-    global taken
-    if {![dict exists $taken $y]} { return 1 }
-    foreach span [dict get $taken $y] {
-        if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} { return 0 }
-    }
-    return 1
-}
-
-# Puts a cell in the given row, on the free sites nearest to x.
-proc put_near {inst row_entry x} {
-    global taken site_width
+# Puts a cell in the given row, on the free sites nearest to x, at most
+# reach sites away, and holds it there. The cell takes pad more sites on its
+# east side, left for the gates that it drives.
+proc put_near {inst row_entry x {reach 400} {pad 0}} {
+    global used site_width
     lassign $row_entry y row_x0 row_x1 row
-    set width [[$inst getMaster] getWidth]
-    set start [expr {$row_x0 + (($x - $width / 2 - $row_x0) / $site_width) * $site_width}]
-    for {set step 0} {$step < 400} {incr step} {
-        foreach candidate [list [expr {$start + $step * $site_width}] [expr {$start - $step * $site_width}]] {
-            if {$candidate < $row_x0 || $candidate + $width > $row_x1} continue
-            if {![is_free $y $candidate [expr {$candidate + $width}]]} continue
+    set width [expr {([[$inst getMaster] getWidth] + $site_width - 1) / $site_width + $pad}]
+    set sites [string length $used($row)]
+    set start [expr {($x - $row_x0) / $site_width - $width / 2}]
+    for {set step 0} {$step <= $reach} {incr step} {
+        foreach first [list [expr {$start + $step}] [expr {$start - $step}]] {
+            if {$first < 0 || $first + $width > $sites} continue
+            if {[string first 1 [string range $used($row) $first [expr {$first + $width - 1}]]] >= 0} continue
+            set location [expr {$row_x0 + $first * $site_width}]
             $inst setOrient [$row getOrient]
-            $inst setLocation $candidate $y
+            $inst setLocation $location $y
             $inst setPlacementStatus FIRM
             lappend ::held $inst
-            dict lappend taken $y [list $candidate [expr {$candidate + $width}]]
+            set used($row) [string replace $used($row) $first [expr {$first + $width - 1}] [string repeat 1 $width]]
             return 1
         }
     }
