@@ -57,6 +57,9 @@ The findings and their coverage are listed in the following table.
    F-1    serious   At TAPS 16 each tile has 703 inputs; the south row's could not cross   South row mirrored about x and fed from a south copy of the feeder's last    trial global route, floorplan check, bench ``commit``
                     the north row on the 560 free M7 tracks, and the trial route           registers and the broadcast; 330 wires cross the array
                     overflowed by 10,236
+   F-2    serious   The south copy of the select register took the source select across     A feed register of its own in each band at edge 3, and a committed-set      placement timing of the top, bench ``workload`` (latency 9)
+                    the array in one cycle: 610 ps of logic left no time for the wire,      copy in each band with its own term precompute; latency 9 cycles
+                    and synthesis shared the two broadcasts' term logic (833 wires)
    M-2    serious   A main reset between two accesses cleared the shadow unseen, so a      The first access after a main reset is answered RESET, not executed          Murphi messages model, bench ``reset_main``
                     later APPLY committed reset values under an OK
    =====  ========  =====================================================================  ==========================================================================  ==================================

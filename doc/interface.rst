@@ -285,8 +285,8 @@ at 1, both synchronizers pass their reset pin straight through.
    ``ring_rst_n``    Returns the ring node to idle and discards a packet that it holds, including a partly received packet and a response not yet sent. An access already passed to the main domain still completes there. The ring master must restart after a ring reset, which it shares. The main domain keeps running.
    ================  ==================================================================================
 
-``ser_data`` is not defined until edge q+14, nine words after the logic
-leaves reset, which is at most 18 cycles after ``rst_n`` rises. From then on every word is computed from the preset until the first
+``ser_data`` is not defined until edge q+15, ten words after the logic
+leaves reset, which is at most 19 cycles after ``rst_n`` rises. From then on every word is computed from the preset until the first
 commit.
 
 The first cycle after ``trn_req_ready`` rises accepts a request normally. The

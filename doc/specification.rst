@@ -108,25 +108,30 @@ register.
    ====  ==================================================================  ======================
    0     Input register (``pcs_data``, ``pcs_frame``)                        North band, at the pins
    1     Gray map and precoder, PRBS words, pattern word                     North band
-   2     Source select; commit strobe for word j                             North and south bands
-   3     Look-ahead (word j, tail of word j-1); broadcast register on commit North and south bands; tile
-   4     Tile window register; active set loads on a commit                  Tile, north edge
-   5     Term select and first carry-save levels                             Tile
-   6     Last carry-save levels and carry-propagate adder                    Tile
-   7     Round, saturate, encode; tile output register                       Tile, south edge
-   8     Output register in slot order (``ser_data``)                        South band, at the pins
+   2     Source select; commit strobe for word j                             North band
+   3     Feed registers (north and south copies); committed set copies       North and south bands
+   4     Look-ahead (word j, tail of word j-1); broadcast register on commit North and south bands; tile
+   5     Tile window register; active set loads on a commit                  Tile, input edge
+   6     Term select and first carry-save levels                             Tile
+   7     Last carry-save levels and carry-propagate adder                    Tile
+   8     Round, saturate, encode; tile output register                       Tile, output edge
+   9     Output register in slot order (``ser_data``)                        South band, at the pins
    ====  ==================================================================  ======================
 
 The latency from the edge that samples PCS word j to the edge that launches
-output word j is 8 cycles, against the limit of 12. The window of word j is
-formed at edge 4 from the look-ahead register (word j), the tail register
+output word j is 9 cycles, against the limit of 12. The window of word j is
+formed at edge 5 from the look-ahead register (word j), the tail register
 (the last TAPS-5 symbols of word j-1) and the first four symbols of word j+1,
-which reach the source register on edge 3.
+which reach the feed register on edge 4.
 
-The registers of edges 2 and 3 and the commit strobe exist twice with the
-same inputs: a north copy feeds tiles 0, 2, 4 and 6 and a south copy feeds
-tiles 1, 3, 5 and 7 (section 11). The two copies load the same values on the
-same edges, so every tile sees the same words and the same commits.
+The feed registers of edge 3, the look-ahead registers of edge 4, the commit
+strobe and the broadcast register exist twice: a north copy feeds tiles 0,
+2, 4 and 6 and a south copy feeds tiles 1, 3, 5 and 7 (section 11). Both feed
+copies take the source-select register, so the crossing of the array to the
+south band is a register-to-register path of a whole cycle. Only the north
+copy has a tail register, because only tile 0's window reaches into the
+previous word. The two copies load the same values on the same edges, so
+every tile sees the same words and the same commits.
 
 4 Tap sets and commit
 =====================
@@ -137,12 +142,16 @@ terms of the set last committed, and each tile's active set is a copy of it.
 
 The commit strobe for word j is registered on edge 2 when word j carries
 ``pcs_frame`` and CTRL.FRAME_COMMIT is 1, or when a ring COMMIT is waiting.
-On edge 3 the broadcast register takes the terms of the pending set as it
-stands before that edge, and each tile registers the strobe. On edge 4 each
-tile's active set loads the broadcast while its window register takes the
-window of word j. So output word j is the first word of the new set in every
-tile, no output word mixes two sets, and no multicycle path is involved. A
-training write that lands on edge 3 commits at the next commit.
+On edge 3 the north and south copies of the committed set (8 bits a tap) take
+the pending set as it stands before that edge, and the north and south copies
+of the strobe are registered. On edge 4 each broadcast register takes the
+terms of its copy of the committed set, and each tile registers its strobe.
+On edge 5 each tile's active set loads its broadcast while its window
+register takes the window of word j. So output word j is the first word of
+the new set in every tile, no output word mixes two sets, and no multicycle
+path is involved. A training write that lands on edge 3 commits at the next
+commit. Each band computes its own terms from its own copy of the committed
+set, so only 128 bits of taps cross the array.
 
 The active set sits behind a clock gate whose enable is the registered strobe
 or the tile's reset. The main reset loads the preset into the pending set, the
@@ -367,15 +376,16 @@ inside of a PCS input path has about 340 ps, a training input about 300 ps
 and a ``ser_data`` output about 450 ps. The tile's ports leave 60% of the
 period (533 ps) outside the tile on both sides.
 
-The south copy of the select register takes the output of the source
-select in the north band across the tile array in the cycle from edge 1 to
-edge 2, about 150 to 250 um. With 888 ps, 27 ps uncertainty, 25 ps setup, 5%
-derate, 50 ps clock to output, 40 ps of select and 100 ps of skew, about
-600 ps remain for that wire, against about 250 ps for a repeated M7 wire of
-250 um. The pattern word is registered in the north band at edge 1, one read
-ahead, so that no SRAM read adds to this path. The pending set (128 bits)
-crosses to the south broadcast register in the cycle before a commit and
-keeps about 150 ps after the term precompute.
+The south feed register takes the source-select register across the tile
+array in the cycle from edge 2 to edge 3, about 150 to 250 um with no logic
+on the way. With 888 ps, 27 ps uncertainty, 25 ps setup, 5% derate, 50 ps
+clock to output and 100 ps of skew, about 640 ps remain for that wire,
+against about 250 ps for a repeated M7 wire of 250 um. The pending set
+(128 bits) crosses to the south copy of the committed set in the same way.
+The first placement showed why the crossing needs a register of its own:
+the precoder's last step and the source select take about 610 ps, which
+left no time for the wire. The pattern word is registered in the north band
+at edge 1, one read ahead, so that no SRAM read reaches the select.
 
 The 2% static IR drop is split as 0.4% in the tile and 1.6% at the top,
 because the top carries the whole block's current through its M9 to M7
