@@ -31,9 +31,11 @@ module ffe_coef
   output logic [ROOM_W-1:0]                     swing_room,
   output logic [ROOM_W-1:0]                     eye_room,
 
-  // Broadcast to the tiles
-  output logic                                  coef_commit,
-  output logic [COEF_W-1:0]                     coef_data
+  // Broadcast to the north and south tile rows
+  output logic                                  coef_commit_north,
+  output logic [COEF_W-1:0]                     coef_data_north,
+  output logic                                  coef_commit_south,
+  output logic [COEF_W-1:0]                     coef_data_south
 );
 
   localparam int TAP_W = 4 * TERM_W;
@@ -159,42 +161,77 @@ module ffe_coef
   // ---------------------------------------------------------------------------
   // Commit strobe (edge 2)
   // ---------------------------------------------------------------------------
+  // The north copies of the strobe and the broadcast feed tiles 0, 2, 4 and
+  // 6, the south copies tiles 1, 3, 5 and 7. Both copies load the same
+  // values on the same edges, and synthesis keeps them apart by name.
+  logic commit;
+  logic commit_north_q;
+  logic commit_south_q;
+
+  assign commit = (frame_e1 & cfg_frame_commit) | ring_commit;
+
   always_ff @(posedge clk) begin
-    if (rst)
-      coef_commit <= 1'b0;
-    else
-      coef_commit <= (frame_e1 & cfg_frame_commit) | ring_commit;
+    if (rst) begin
+      commit_north_q <= 1'b0;
+      commit_south_q <= 1'b0;
+    end
+    else begin
+      commit_north_q <= commit;
+      commit_south_q <= commit;
+    end
   end
 
-  // ---------------------------------------------------------------------------
-  // Broadcast register (edge 3)
-  // ---------------------------------------------------------------------------
-  // The terms are formed from the pending registers themselves, so the set
-  // taken is the pending set as it stands before this edge.
-  logic load;
+  assign coef_commit_north = commit_north_q;
+  assign coef_commit_south = commit_south_q;
 
-  assign load = coef_commit | rst;
+  // ---------------------------------------------------------------------------
+  // Broadcast registers (edge 3)
+  // ---------------------------------------------------------------------------
+  // Each copy forms the terms from the pending registers themselves, so the
+  // set taken is the pending set as it stands before this edge.
+  logic load_north;
+  logic load_south;
+
+  assign load_north = commit_north_q | rst;
+  assign load_south = commit_south_q | rst;
 
   for (genvar tap = 0; tap < TAPS; tap++) begin : g_broadcast
-    logic             tap_clk;
-    logic [TAP_W-1:0] terms_q;
+    logic             tap_north_clk;
+    logic             tap_south_clk;
+    logic [TAP_W-1:0] terms_north_q;
+    logic [TAP_W-1:0] terms_south_q;
 
-    ffe_clock_gate u_gate (
+    ffe_clock_gate u_gate_north (
       .clk         (clk),
-      .enable      (load),
+      .enable      (load_north),
       .test_enable (scan_en),
-      .gated_clk   (tap_clk)
+      .gated_clk   (tap_north_clk)
     );
 
-    always_ff @(posedge tap_clk) begin
+    ffe_clock_gate u_gate_south (
+      .clk         (clk),
+      .enable      (load_south),
+      .test_enable (scan_en),
+      .gated_clk   (tap_south_clk)
+    );
+
+    always_ff @(posedge tap_north_clk) begin
       if (rst)
-        terms_q <= tap_terms(preset_tap(tap));
+        terms_north_q <= tap_terms(preset_tap(tap));
       else
-        terms_q <= tap_terms(pending_taps[8*tap +: 8]);
+        terms_north_q <= tap_terms(pending_taps[8*tap +: 8]);
     end
 
-    assign coef_data[TAP_W*tap +: TAP_W]  = terms_q;
-    assign active_taps[8*tap +: 8]        = terms_q[2*TERM_W +: 8];
+    always_ff @(posedge tap_south_clk) begin
+      if (rst)
+        terms_south_q <= tap_terms(preset_tap(tap));
+      else
+        terms_south_q <= tap_terms(pending_taps[8*tap +: 8]);
+    end
+
+    assign coef_data_north[TAP_W*tap +: TAP_W] = terms_north_q;
+    assign coef_data_south[TAP_W*tap +: TAP_W] = terms_south_q;
+    assign active_taps[8*tap +: 8]             = terms_north_q[2*TERM_W +: 8];
   end
 
 endmodule

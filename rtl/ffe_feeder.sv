@@ -36,6 +36,23 @@ module ffe_feeder
     frame_q <= pcs_frame;
   end
 
+  // The source and precoder setting of a word are taken with the word, so
+  // that the pattern sequencer, which reads on this edge, and the select
+  // agree on the word where the source changes.
+  logic [1:0] source_in_q;
+  logic       precode_in_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      source_in_q  <= SOURCE_PCS;
+      precode_in_q <= 1'b0;
+    end
+    else begin
+      source_in_q  <= cfg_source;
+      precode_in_q <= cfg_precode;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Gray map and precoder (edge 1)
   // ---------------------------------------------------------------------------
@@ -79,7 +96,7 @@ module ffe_feeder
   logic [SYMBOLS-1:0][1:0] map_q;
 
   always_ff @(posedge clk) begin
-    if (cfg_precode)
+    if (precode_in_q)
       map_q <= prefix[LEVELS];
     else
       map_q <= alternate;
@@ -101,10 +118,10 @@ module ffe_feeder
       frame_e1  <= 1'b0;
     end
     else begin
-      source_q  <= cfg_source;
-      precode_q <= cfg_precode;
+      source_q  <= source_in_q;
+      precode_q <= precode_in_q;
       frame_e1  <= frame_q;
-      if (cfg_precode && precode_q)
+      if (precode_in_q && precode_q)
         carry_q <= last_symbol;
       else
         carry_q <= 2'd0;
@@ -117,7 +134,7 @@ module ffe_feeder
   ffe_prbs u_prbs (
     .clk       (clk),
     .rst       (rst),
-    .source    (cfg_source),
+    .source    (source_in_q),
     .prbs_word (prbs_word)
   );
 
@@ -126,7 +143,6 @@ module ffe_feeder
   // ---------------------------------------------------------------------------
   logic [SYMBOLS-1:0][1:0] precoded;
   logic [2*SYMBOLS-1:0]    selected;
-  logic [2*SYMBOLS-1:0]    select_q;
 
   for (genvar n = 0; n < SYMBOLS; n++) begin : g_carry
     if (n % 2 == 1) begin : g_odd
@@ -146,19 +162,30 @@ module ffe_feeder
     endcase
   end
 
+  // The north copies feed tiles 0, 2, 4 and 6 and the south copies, placed
+  // in the south band, feed the mirrored tiles 1, 3, 5 and 7. Both load the
+  // same values on the same edges, and synthesis keeps them apart by name.
+  logic [2*SYMBOLS-1:0] select_north_q;
+  logic [2*SYMBOLS-1:0] select_south_q;
+
   always_ff @(posedge clk) begin
-    select_q <= selected;
+    select_north_q <= selected;
+    select_south_q <= selected;
   end
 
   // ---------------------------------------------------------------------------
   // Look-ahead and tail (edge 3)
   // ---------------------------------------------------------------------------
-  logic [2*SYMBOLS-1:0] look_q;
-  logic [2*POST-1:0]    tail_q;
+  // Only tile 0 reaches back into the previous word, so the tail has no
+  // south copy.
+  logic [2*SYMBOLS-1:0] look_north_q;
+  logic [2*SYMBOLS-1:0] look_south_q;
+  logic [2*POST-1:0]    tail_north_q;
 
   always_ff @(posedge clk) begin
-    look_q <= select_q;
-    tail_q <= look_q[2*(SYMBOLS-POST) +: 2*POST];
+    look_north_q <= select_north_q;
+    look_south_q <= select_south_q;
+    tail_north_q <= look_north_q[2*(SYMBOLS-POST) +: 2*POST];
   end
 
   // ---------------------------------------------------------------------------
@@ -167,18 +194,23 @@ module ffe_feeder
   // Window symbol w of tile t is input symbol 12t - POST + w, taken from the
   // tail of the previous word, the look-ahead word or the head of the next.
   for (genvar tile = 0; tile < TILES; tile++) begin : g_tile
+    localparam bit SOUTH = tile % 2 == 1;
+
     for (genvar w = 0; w < WINDOW; w++) begin : g_symbol
       localparam int SYMBOL = TILE_SYMS * tile - POST + w;
       localparam int BASE   = 2 * (WINDOW * tile + w);
 
       if (SYMBOL < 0) begin : g_tail
-        assign win_data[BASE +: 2] = tail_q[2*(SYMBOL+POST) +: 2];
+        localparam int BIT = 2 * (SYMBOL + POST);
+        assign win_data[BASE +: 2] = tail_north_q[BIT +: 2];
       end
       else if (SYMBOL < SYMBOLS) begin : g_word
-        assign win_data[BASE +: 2] = look_q[2*SYMBOL +: 2];
+        localparam int BIT = 2 * SYMBOL;
+        assign win_data[BASE +: 2] = SOUTH ? look_south_q[BIT +: 2] : look_north_q[BIT +: 2];
       end
       else begin : g_next
-        assign win_data[BASE +: 2] = select_q[2*(SYMBOL-SYMBOLS) +: 2];
+        localparam int BIT = 2 * (SYMBOL - SYMBOLS);
+        assign win_data[BASE +: 2] = SOUTH ? select_south_q[BIT +: 2] : select_north_q[BIT +: 2];
       end
     end
   end

@@ -19,6 +19,10 @@ module ffe_pattern
   localparam int MEMORIES = 3;
   localparam int MEMORY_W = 2 * SYMBOLS / MEMORIES;
 
+  // The memories are read on edge 0 of a word, with the source that the
+  // feeder takes for that word, and the word is registered on edge 1, so
+  // no memory read lies on the select path into the south band.
+
   // Word 0 on the first word of the source, then words 0 to PAT_LEN in turn
   logic       playing;
   logic       active_q;
@@ -49,6 +53,8 @@ module ffe_pattern
   end
 
   // Memories, read while playing and written from the ring otherwise
+  logic [2*SYMBOLS-1:0] read_data;
+
   for (genvar memory = 0; memory < MEMORIES; memory++) begin : g_memory
     logic       write;
     logic       access;
@@ -65,8 +71,17 @@ module ffe_pattern
       .write      (write),
       .address    (address),
       .write_data (pat_wr_data),
-      .read_data  (pattern_word[MEMORY_W*memory +: MEMORY_W])
+      .read_data  (read_data[MEMORY_W*memory +: MEMORY_W])
     );
   end
+
+  // Pattern word (edge 1)
+  logic [2*SYMBOLS-1:0] pattern_q;
+
+  always_ff @(posedge clk) begin
+    pattern_q <= read_data;
+  end
+
+  assign pattern_word = pattern_q;
 
 endmodule

@@ -16,18 +16,20 @@ module ffe_reset_sync (
     sync_q <= {sync_q[1:0], ~rst_n};
   end
 
-  // Distribution delay
+  // Distribution delay, loaded on the four edges after the synchronizer
+  // output changes
   logic [3:0] delay_q;
 
   always_ff @(posedge clk) begin
     delay_q <= {delay_q[2:0], sync_q[2]};
   end
 
-  // The accepting ports see the reset four edges ahead of the logic on
-  // assertion, and together with it on release.
+  // The accepting ports close on the edge after the synchronizer output
+  // rises, four edges ahead of the logic, and open on the edge on which the
+  // logic leaves reset. Both are registered against this level.
   logic port_hold;
 
-  assign port_hold = sync_q[2] | delay_q[0] | delay_q[1] | delay_q[2];
+  assign port_hold = sync_q[2] | (|delay_q);
 
   // Test takes the reset pin straight through
   assign rst_port = scan_mode ? ~rst_n : port_hold;

@@ -98,17 +98,24 @@ module ffe_ring_bridge
     .data_out (request_sync)
   );
 
+  // An access is outstanding whenever the toggles differ. The first access
+  // after every main reset is refused with RESET, so that the ring learns
+  // that its registers and shadow were cleared.
   logic arrived;
   logic pending;
+  logic notice_q;
   logic start;
+  logic refuse;
 
   assign arrived = request_sync != acknowledge_toggle;
-  assign start   = ~main_reset & ~pending & arrived;
+  assign start   = ~main_reset & ~pending & arrived & ~notice_q;
+  assign refuse  = ~main_reset & ~pending & arrived & notice_q;
 
   always_ff @(posedge clk) begin
     if (main_reset) begin
       pending       <= 1'b0;
       command_valid <= 1'b0;
+      notice_q      <= 1'b1;
     end
     else begin
       command_valid <= start;
@@ -116,6 +123,8 @@ module ffe_ring_bridge
         pending <= 1'b1;
       else if (command_done)
         pending <= 1'b0;
+      if (refuse)
+        notice_q <= 1'b0;
     end
   end
 
@@ -127,21 +136,26 @@ module ffe_ring_bridge
     end
   end
 
-  // The acknowledge is never cleared. In reset it follows the synchronized
-  // request, so every access that meets the reset is answered once, with
-  // RESET, and the response changes only together with the acknowledge.
+  // Acknowledge and response, never reset. Each answer copies the
+  // synchronized request into the acknowledge and writes the response in
+  // the same cycle, so a response already returned is never changed.
+  logic reset_answer;
+  logic answer;
+
+  assign reset_answer = main_reset | refuse;
+  assign answer       = arrived & (reset_answer | (pending & command_done));
+
   always_ff @(posedge clk) begin
-    if (main_reset) begin
-      if (arrived) begin
-        acknowledge_toggle <= request_sync;
-        returned_status    <= STATUS_RESET;
-        returned_data      <= '0;
+    if (answer) begin
+      acknowledge_toggle <= request_sync;
+      if (reset_answer) begin
+        returned_status <= STATUS_RESET;
+        returned_data   <= '0;
       end
-    end
-    else if (pending && command_done) begin
-      acknowledge_toggle <= ~acknowledge_toggle;
-      returned_status    <= command_status;
-      returned_data      <= command_result;
+      else begin
+        returned_status <= command_status;
+        returned_data   <= command_result;
+      end
     end
   end
 

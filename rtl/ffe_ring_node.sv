@@ -142,11 +142,13 @@ module ffe_ring_node
   // Upstream ready
   // ---------------------------------------------------------------------------
   // Closed from the second word of a packet until the packet has left, and
-  // from the reset synchronizer output until the node is out of reset.
+  // from the edge after the reset synchronizer output rises until the edge
+  // on which the node leaves reset. The port reset covers the core reset,
+  // so an idle node opens the port on its first running edge.
   always_ff @(posedge ring_clk) begin
     if (ring_rst_port)
       ring_in_ready <= 1'b0;
-    else if (ring_rst)
+    else if (state == RECEIVE_HEADER)
       ring_in_ready <= 1'b1;
     else if (state == RECEIVE_DATA && take)
       ring_in_ready <= 1'b0;

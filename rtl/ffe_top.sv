@@ -119,30 +119,34 @@ module ffe_top
   logic [EYE_W-1:0]            eye_min;
   logic [ROOM_W-1:0]           swing_room;
   logic [ROOM_W-1:0]           eye_room;
-  logic                        coef_commit;
-  logic [COEF_W-1:0]           coef_data;
+  logic                        coef_commit_north;
+  logic [COEF_W-1:0]           coef_data_north;
+  logic                        coef_commit_south;
+  logic [COEF_W-1:0]           coef_data_south;
 
   ffe_coef u_coef (
-    .clk              (clk),
-    .rst              (rst_core),
-    .scan_en          (scan_en),
-    .frame_e1         (frame_e1),
-    .cfg_frame_commit (cfg_frame_commit),
-    .ring_commit      (ring_commit),
-    .trained_load     (trained_load),
-    .trained_taps     (trained_taps),
-    .apply_load       (apply_load),
-    .shadow_taps      (shadow_taps),
-    .shadow_swing_max (shadow_swing_max),
-    .shadow_eye_min   (shadow_eye_min),
-    .pending_taps     (pending_taps),
-    .active_taps      (active_taps),
-    .swing_max        (swing_max),
-    .eye_min          (eye_min),
-    .swing_room       (swing_room),
-    .eye_room         (eye_room),
-    .coef_commit      (coef_commit),
-    .coef_data        (coef_data)
+    .clk               (clk),
+    .rst               (rst_core),
+    .scan_en           (scan_en),
+    .frame_e1          (frame_e1),
+    .cfg_frame_commit  (cfg_frame_commit),
+    .ring_commit       (ring_commit),
+    .trained_load      (trained_load),
+    .trained_taps      (trained_taps),
+    .apply_load        (apply_load),
+    .shadow_taps       (shadow_taps),
+    .shadow_swing_max  (shadow_swing_max),
+    .shadow_eye_min    (shadow_eye_min),
+    .pending_taps      (pending_taps),
+    .active_taps       (active_taps),
+    .swing_max         (swing_max),
+    .eye_min           (eye_min),
+    .swing_room        (swing_room),
+    .eye_room          (eye_room),
+    .coef_commit_north (coef_commit_north),
+    .coef_data_north   (coef_data_north),
+    .coef_commit_south (coef_commit_south),
+    .coef_data_south   (coef_data_south)
   );
 
   logic                        ring_apply;
@@ -184,8 +188,8 @@ module ffe_top
     .clk         (clk),
     .rst         (rst_core),
     .win_data    (win_data[0*2*WINDOW +: 2*WINDOW]),
-    .coef_data   (coef_data),
-    .coef_commit (coef_commit),
+    .coef_data   (coef_data_north),
+    .coef_commit (coef_commit_north),
     .dac_data    (dac_data[0*TILE_SYMS*SLOT_W +: TILE_SYMS*SLOT_W]),
     .scan_en     (scan_en),
     .scan_mode   (scan_mode),
@@ -197,8 +201,8 @@ module ffe_top
     .clk         (clk),
     .rst         (rst_core),
     .win_data    (win_data[1*2*WINDOW +: 2*WINDOW]),
-    .coef_data   (coef_data),
-    .coef_commit (coef_commit),
+    .coef_data   (coef_data_south),
+    .coef_commit (coef_commit_south),
     .dac_data    (dac_data[1*TILE_SYMS*SLOT_W +: TILE_SYMS*SLOT_W]),
     .scan_en     (scan_en),
     .scan_mode   (scan_mode),
@@ -210,8 +214,8 @@ module ffe_top
     .clk         (clk),
     .rst         (rst_core),
     .win_data    (win_data[2*2*WINDOW +: 2*WINDOW]),
-    .coef_data   (coef_data),
-    .coef_commit (coef_commit),
+    .coef_data   (coef_data_north),
+    .coef_commit (coef_commit_north),
     .dac_data    (dac_data[2*TILE_SYMS*SLOT_W +: TILE_SYMS*SLOT_W]),
     .scan_en     (scan_en),
     .scan_mode   (scan_mode),
@@ -223,8 +227,8 @@ module ffe_top
     .clk         (clk),
     .rst         (rst_core),
     .win_data    (win_data[3*2*WINDOW +: 2*WINDOW]),
-    .coef_data   (coef_data),
-    .coef_commit (coef_commit),
+    .coef_data   (coef_data_south),
+    .coef_commit (coef_commit_south),
     .dac_data    (dac_data[3*TILE_SYMS*SLOT_W +: TILE_SYMS*SLOT_W]),
     .scan_en     (scan_en),
     .scan_mode   (scan_mode),
@@ -236,8 +240,8 @@ module ffe_top
     .clk         (clk),
     .rst         (rst_core),
     .win_data    (win_data[4*2*WINDOW +: 2*WINDOW]),
-    .coef_data   (coef_data),
-    .coef_commit (coef_commit),
+    .coef_data   (coef_data_north),
+    .coef_commit (coef_commit_north),
     .dac_data    (dac_data[4*TILE_SYMS*SLOT_W +: TILE_SYMS*SLOT_W]),
     .scan_en     (scan_en),
     .scan_mode   (scan_mode),
@@ -249,8 +253,8 @@ module ffe_top
     .clk         (clk),
     .rst         (rst_core),
     .win_data    (win_data[5*2*WINDOW +: 2*WINDOW]),
-    .coef_data   (coef_data),
-    .coef_commit (coef_commit),
+    .coef_data   (coef_data_south),
+    .coef_commit (coef_commit_south),
     .dac_data    (dac_data[5*TILE_SYMS*SLOT_W +: TILE_SYMS*SLOT_W]),
     .scan_en     (scan_en),
     .scan_mode   (scan_mode),
@@ -262,8 +266,8 @@ module ffe_top
     .clk         (clk),
     .rst         (rst_core),
     .win_data    (win_data[6*2*WINDOW +: 2*WINDOW]),
-    .coef_data   (coef_data),
-    .coef_commit (coef_commit),
+    .coef_data   (coef_data_north),
+    .coef_commit (coef_commit_north),
     .dac_data    (dac_data[6*TILE_SYMS*SLOT_W +: TILE_SYMS*SLOT_W]),
     .scan_en     (scan_en),
     .scan_mode   (scan_mode),
@@ -275,8 +279,8 @@ module ffe_top
     .clk         (clk),
     .rst         (rst_core),
     .win_data    (win_data[7*2*WINDOW +: 2*WINDOW]),
-    .coef_data   (coef_data),
-    .coef_commit (coef_commit),
+    .coef_data   (coef_data_south),
+    .coef_commit (coef_commit_south),
     .dac_data    (dac_data[7*TILE_SYMS*SLOT_W +: TILE_SYMS*SLOT_W]),
     .scan_en     (scan_en),
     .scan_mode   (scan_mode),
@@ -309,7 +313,7 @@ module ffe_top
     .rst           (rst_core),
     .scan_en       (scan_en),
     .ser_data      (ser_data),
-    .commit_e2     (coef_commit),
+    .commit_e2     (coef_commit_north),
     .cap_now       (cap_now),
     .cap_at_commit (cap_at_commit),
     .cap_state     (cap_state),
@@ -352,8 +356,8 @@ module ffe_top
     .response_data   (response_data)
   );
 
-  // The main side of the bridge counts as in reset from the synchronizer
-  // output until the logic behind it is out of reset.
+  // The main side of the bridge is in reset together with the registers
+  // behind it, so no access completes across the edges where either changes.
   logic                        command_valid;
   logic                        command_write;
   logic [15:0]                 command_address;
@@ -374,7 +378,7 @@ module ffe_top
     .response_status (response_status),
     .response_data   (response_data),
     .clk             (clk),
-    .main_reset      (rst_port | rst_core),
+    .main_reset      (rst_core),
     .command_valid   (command_valid),
     .command_write   (command_write),
     .command_address (command_address),
