@@ -24,8 +24,8 @@ module ffe_capture
   localparam int MEMORY_W = SYMBOLS * CODE_W / MEMORIES;
 
   // The commit strobe of word j is seen on edge 3 and word j is in ser_data
-  // after edge 8, so the wait counts edges 4 to 7.
-  localparam logic [2:0] COMMIT_WAIT = 3'd4;
+  // after edge 9, so the wait counts edges 4 to 8.
+  localparam logic [2:0] COMMIT_WAIT = 3'd5;
 
   // The low two bits are STATUS.CAPTURE
   typedef enum logic [2:0] {

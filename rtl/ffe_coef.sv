@@ -31,7 +31,8 @@ module ffe_coef
   output logic [ROOM_W-1:0]                     swing_room,
   output logic [ROOM_W-1:0]                     eye_room,
 
-  // Broadcast to the north and south tile rows
+  // Commit strobe and broadcast to the north and south tile rows
+  output logic                                  commit_e2,
   output logic                                  coef_commit_north,
   output logic [COEF_W-1:0]                     coef_data_north,
   output logic                                  coef_commit_south,
@@ -161,34 +162,55 @@ module ffe_coef
   // ---------------------------------------------------------------------------
   // Commit strobe (edge 2)
   // ---------------------------------------------------------------------------
-  // The north copies of the strobe and the broadcast feed tiles 0, 2, 4 and
-  // 6, the south copies tiles 1, 3, 5 and 7. Both copies load the same
-  // values on the same edges, and synthesis keeps them apart by name.
-  logic commit;
-  logic commit_north_q;
-  logic commit_south_q;
+  logic coef_commit_q;
 
-  assign commit = (frame_e1 & cfg_frame_commit) | ring_commit;
+  always_ff @(posedge clk) begin
+    if (rst)
+      coef_commit_q <= 1'b0;
+    else
+      coef_commit_q <= (frame_e1 & cfg_frame_commit) | ring_commit;
+  end
+
+  assign commit_e2 = coef_commit_q;
+
+  // ---------------------------------------------------------------------------
+  // Committed set and strobe copies (edge 3)
+  // ---------------------------------------------------------------------------
+  // The north copies feed tiles 0, 2, 4 and 6 and the south copies, placed
+  // in the south band, feed tiles 1, 3, 5 and 7. Only the taps and the
+  // strobe cross the array, and each band forms its own terms. Synthesis
+  // keeps the copies apart by name.
+  logic [8*TAPS-1:0] committed_north_q;
+  logic [8*TAPS-1:0] committed_south_q;
+  logic              commit_north_q;
+  logic              commit_south_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      for (int tap = 0; tap < TAPS; tap++) begin
+        committed_north_q[8*tap +: 8] <= preset_tap(tap);
+        committed_south_q[8*tap +: 8] <= preset_tap(tap);
+      end
       commit_north_q <= 1'b0;
       commit_south_q <= 1'b0;
     end
     else begin
-      commit_north_q <= commit;
-      commit_south_q <= commit;
+      if (coef_commit_q) begin
+        committed_north_q <= pending_taps;
+        committed_south_q <= pending_taps;
+      end
+      commit_north_q <= coef_commit_q;
+      commit_south_q <= coef_commit_q;
     end
   end
 
   assign coef_commit_north = commit_north_q;
   assign coef_commit_south = commit_south_q;
+  assign active_taps       = committed_north_q;
 
   // ---------------------------------------------------------------------------
-  // Broadcast registers (edge 3)
+  // Broadcast registers (edge 4)
   // ---------------------------------------------------------------------------
-  // Each copy forms the terms from the pending registers themselves, so the
-  // set taken is the pending set as it stands before this edge.
   logic load_north;
   logic load_south;
 
@@ -219,19 +241,18 @@ module ffe_coef
       if (rst)
         terms_north_q <= tap_terms(preset_tap(tap));
       else
-        terms_north_q <= tap_terms(pending_taps[8*tap +: 8]);
+        terms_north_q <= tap_terms(committed_north_q[8*tap +: 8]);
     end
 
     always_ff @(posedge tap_south_clk) begin
       if (rst)
         terms_south_q <= tap_terms(preset_tap(tap));
       else
-        terms_south_q <= tap_terms(pending_taps[8*tap +: 8]);
+        terms_south_q <= tap_terms(committed_south_q[8*tap +: 8]);
     end
 
     assign coef_data_north[TAP_W*tap +: TAP_W] = terms_north_q;
     assign coef_data_south[TAP_W*tap +: TAP_W] = terms_south_q;
-    assign active_taps[8*tap +: 8]             = terms_north_q[2*TERM_W +: 8];
   end
 
 endmodule

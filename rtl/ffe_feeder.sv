@@ -162,19 +162,29 @@ module ffe_feeder
     endcase
   end
 
-  // The north copies feed tiles 0, 2, 4 and 6 and the south copies, placed
-  // in the south band, feed the mirrored tiles 1, 3, 5 and 7. Both load the
-  // same values on the same edges, and synthesis keeps them apart by name.
-  logic [2*SYMBOLS-1:0] select_north_q;
-  logic [2*SYMBOLS-1:0] select_south_q;
+  logic [2*SYMBOLS-1:0] select_q;
 
   always_ff @(posedge clk) begin
-    select_north_q <= selected;
-    select_south_q <= selected;
+    select_q <= selected;
   end
 
   // ---------------------------------------------------------------------------
-  // Look-ahead and tail (edge 3)
+  // Feed registers (edge 3)
+  // ---------------------------------------------------------------------------
+  // The north copies feed tiles 0, 2, 4 and 6 and the south copies, placed
+  // in the south band, feed the mirrored tiles 1, 3, 5 and 7. The south feed
+  // register takes select_q with no logic on the way, so the wire across the
+  // array has the whole cycle. Synthesis keeps the copies apart by name.
+  logic [2*SYMBOLS-1:0] feed_north_q;
+  logic [2*SYMBOLS-1:0] feed_south_q;
+
+  always_ff @(posedge clk) begin
+    feed_north_q <= select_q;
+    feed_south_q <= select_q;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Look-ahead and tail (edge 4)
   // ---------------------------------------------------------------------------
   // Only tile 0 reaches back into the previous word, so the tail has no
   // south copy.
@@ -183,8 +193,8 @@ module ffe_feeder
   logic [2*POST-1:0]    tail_north_q;
 
   always_ff @(posedge clk) begin
-    look_north_q <= select_north_q;
-    look_south_q <= select_south_q;
+    look_north_q <= feed_north_q;
+    look_south_q <= feed_south_q;
     tail_north_q <= look_north_q[2*(SYMBOLS-POST) +: 2*POST];
   end
 
@@ -210,7 +220,7 @@ module ffe_feeder
       end
       else begin : g_next
         localparam int BIT = 2 * (SYMBOL - SYMBOLS);
-        assign win_data[BASE +: 2] = SOUTH ? select_south_q[BIT +: 2] : select_north_q[BIT +: 2];
+        assign win_data[BASE +: 2] = SOUTH ? feed_south_q[BIT +: 2] : feed_north_q[BIT +: 2];
       end
     end
   end

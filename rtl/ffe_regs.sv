@@ -89,6 +89,11 @@ module ffe_regs
   assign cap_rd_word      = cap_addr_q[7:0];
   assign cap_rd_lane      = cap_addr_q[12:8];
 
+  // Tap index of a tap register access
+  logic [3:0] tap_index;
+
+  assign tap_index = command_address[3:0];
+
   // Shadow taps exist for the ring taps only
   for (genvar tap = 0; tap < TAPS; tap++) begin : g_shadow
     if (tap < TRAIN_FIRST || tap > TRAIN_LAST) begin : g_ring
@@ -113,7 +118,6 @@ module ffe_regs
     return {{24{tap[7]}}, tap};
   endfunction
 
-  logic [3:0]  tap_index;
   logic        tap_exists;
   logic        ring_tap;
   logic        known;
@@ -121,7 +125,6 @@ module ffe_regs
   logic        writable;
   logic [31:0] read_value;
 
-  assign tap_index  = command_address[3:0];
   assign tap_exists = {1'b0, tap_index} < 5'(TAPS);
   assign ring_tap   = tap_index < 4'(TRAIN_FIRST) || tap_index > 4'(TRAIN_LAST);
 

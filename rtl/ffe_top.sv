@@ -119,6 +119,7 @@ module ffe_top
   logic [EYE_W-1:0]            eye_min;
   logic [ROOM_W-1:0]           swing_room;
   logic [ROOM_W-1:0]           eye_room;
+  logic                        commit_e2;
   logic                        coef_commit_north;
   logic [COEF_W-1:0]           coef_data_north;
   logic                        coef_commit_south;
@@ -143,6 +144,7 @@ module ffe_top
     .eye_min           (eye_min),
     .swing_room        (swing_room),
     .eye_room          (eye_room),
+    .commit_e2         (commit_e2),
     .coef_commit_north (coef_commit_north),
     .coef_data_north   (coef_data_north),
     .coef_commit_south (coef_commit_south),
@@ -313,7 +315,7 @@ module ffe_top
     .rst           (rst_core),
     .scan_en       (scan_en),
     .ser_data      (ser_data),
-    .commit_e2     (coef_commit_north),
+    .commit_e2     (commit_e2),
     .cap_now       (cap_now),
     .cap_at_commit (cap_at_commit),
     .cap_state     (cap_state),
