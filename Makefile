@@ -8,6 +8,8 @@ SHELL        := /bin/bash
 include flow/tile.mk
 include flow/top.mk
 include tools/eq.mk
+include tests/fourstate/fourstate.mk
+include tests/skew.mk
 include tests/scan/scan.mk
 include tests/checks.mk
 

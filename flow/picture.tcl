@@ -10,6 +10,7 @@ foreach flavor {L R} {
 read_def $::env(PICTURE_DEF)
 
 # Supply straps would hide the cells and signal wires.
-save_image -width 2000 \
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2000}]
+save_image -width $width \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $::env(PICTURE_PNG)
