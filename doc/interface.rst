@@ -140,7 +140,8 @@ write or a failed access. A reserved OP with HOP 0 is answered with ERROR and
 is not executed, and with HOP not 0 it is forwarded like a read or write.
 
 A word offered on ``ring_out_data`` stays unchanged while ``ring_out_valid``
-is 1 and ``ring_out_ready`` is 0. The node holds one packet at a time. ``ring_in_ready`` is 0 from the second
+is 1 and ``ring_out_ready`` is 0. Between packets, while ``ring_out_valid`` is
+0, ``ring_out_data`` keeps the last word sent, so the port does not toggle. The node holds one packet at a time. ``ring_in_ready`` is 0 from the second
 word of a packet until that packet has left the node as a forwarded packet or
 as the second word of its response, so a second packet waits at the upstream
 node. Packets leave in the order in which they arrived.
