@@ -205,7 +205,10 @@ COMMAND bits act when written as 1 and read as nothing, since the register is
 write-only. The bits of one write act in this order: APPLY and PRESET in the
 same cycle, then COMMIT, which commits the pending set as APPLY and PRESET
 left it, then the capture bit. A write with both capture bits set ends with
-ERROR and does nothing. APPLY and PRESET wait until the training engine is
+ERROR and does nothing, and a write answered BUSY does nothing at all. A
+write of COMMIT with CAPTURE_AT_COMMIT captures from the commit that it
+makes itself. Where an access meets both an ERROR and a BUSY condition, the
+answer is ERROR. APPLY and PRESET wait until the training engine is
 idle, so the response to such a write comes after the engine's current
 request, at most four cycles later.
 

@@ -351,17 +351,24 @@ module ffe_training
     end
   end
 
-  // Request counters, saturating
+  // Request counters, saturating: the carry out of the increment marks a
+  // full counter
+  logic [16:0] accepted_next;
+  logic [16:0] refused_next;
+
+  assign accepted_next = {1'b0, accepted_count} + 17'd1;
+  assign refused_next  = {1'b0, refused_count} + 17'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       accepted_count <= '0;
       refused_count  <= '0;
     end
     else if (stage2_q) begin
-      if (accept && accepted_count != 16'hFFFF)
-        accepted_count <= accepted_count + 16'd1;
-      if (!accept && refused_count != 16'hFFFF)
-        refused_count <= refused_count + 16'd1;
+      if (accept && !accepted_next[16])
+        accepted_count <= accepted_next[15:0];
+      if (!accept && !refused_next[16])
+        refused_count <= refused_next[15:0];
     end
   end
 
