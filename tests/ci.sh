@@ -28,8 +28,9 @@ step() {
 step model      make model-test
 
 # Function at both levels
-step tile-bench signoff run signoff/ffe_tile.toml --only lock,design,bench --out build/ci/tile_function -j 4
-step top-bench  signoff run signoff/ffe_top.toml --only lock,design,bench --out build/ci/top_function -j 4
+step tile-bench signoff run signoff/ffe_tile.toml --only lock,design,bench,mutants --out build/ci/tile_function -j 4
+step top-bench  signoff run signoff/ffe_top.toml --only lock,design,bench,mutants --out build/ci/top_function -j 4
+step fourstate  make fourstate
 
 # Tile through placement, then equivalence with the RTL
 step tile-place make place-tile
@@ -37,6 +38,7 @@ step tile-equiv make eqcheck-tile
 
 # Constraints of every level
 step tile-early signoff run signoff/ffe_tile.toml --early build/tile/place.def --out build/ci/tile_early
+step top-synth  make synth-top
 step top-early  signoff run signoff/ffe_top.toml --early build/top/synth/ffe_top.v --out build/ci/top_early
 
 # Floorplan and scan targets
