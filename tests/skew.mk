@@ -9,7 +9,7 @@ ifndef TILE_BUILD
 include flow/tile.mk
 endif
 
-.PHONY: check-skew
+.PHONY: check-skew check-flat
 
 SKEW_BUILD        := build/skew
 SKEW_LEVEL        ?= top
@@ -53,5 +53,23 @@ check-skew:
 		|| { grep -v '^Warning' $(SKEW_BUILD)/check_$(SKEW_LEVEL).log | tail -40; exit 1; }
 	@cat $(SKEW_BUILD)/skew_$(SKEW_LEVEL).rpt
 	@echo "check-skew: $(SKEW_LEVEL) passed; $$(cat $(SKEW_BUILD)/check_$(SKEW_LEVEL).usage)"
+
+# ---------------------------------------------------------------- Flat timing
+# Setup at SS and hold at SS and FF through both levels, each tile with its
+# own parasitics.
+check-flat:
+	@for file in $(SKEW_INPUTS); do \
+		test -s $$file || { echo "check-flat: $$file is missing (SKEW_LEVEL=tile checks the tile alone)"; exit 1; }; \
+	done
+	@mkdir -p $(SKEW_BUILD)
+	$(call skew_extract,tile,$(SKEW_TILE_DEF),)
+	$(if $(filter top,$(SKEW_LEVEL)),$(call skew_extract,top,$(SKEW_TOP_DEF),$(SKEW_MACRO_LEFS)))
+	FLAT_LEVEL=$(SKEW_LEVEL) FLAT_OUT=$(SKEW_BUILD) \
+	FLAT_TILE_NETLIST=$(SKEW_TILE_NETLIST) FLAT_TILE_SPEF=$(SKEW_BUILD)/tile.spef \
+	FLAT_TOP_NETLIST=$(SKEW_TOP_NETLIST) FLAT_TOP_SPEF=$(SKEW_BUILD)/top.spef \
+	$(MEASURE) -o $(SKEW_BUILD)/flat_$(SKEW_LEVEL).usage sta -no_splash -exit tests/check_flat_timing.tcl \
+		> $(SKEW_BUILD)/flat_$(SKEW_LEVEL).log 2>&1 \
+		|| { grep -v '^Warning' $(SKEW_BUILD)/flat_$(SKEW_LEVEL).log | tail -20; exit 1; }
+	@cat $(SKEW_BUILD)/flat_$(SKEW_LEVEL).rpt
 
 endif

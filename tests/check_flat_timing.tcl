@@ -1,0 +1,85 @@
+# ----------------------------------------------------------------------------
+# check_flat_timing.tcl    Flat setup and hold through both levels
+# ----------------------------------------------------------------------------
+
+set level   $::env(FLAT_LEVEL)
+set out     $::env(FLAT_OUT)
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set corners {SS TT FF}
+set vt_used [expr {[info exists ::env(FLOW_VT)] ? $::env(FLOW_VT) : "L"}]
+set vt_read [lsort -unique [concat $vt_used R]]
+
+if {$level ni {top tile}} { error "check_flat_timing: FLAT_LEVEL must be top or tile" }
+
+# ---------------------------------------------------------------- Libraries
+define_corners {*}$corners
+foreach corner $corners {
+    foreach flavor $vt_read {
+        foreach file [lsort [glob $lib_dir/asap7sc7p5t_{SIMPLE,AO,OA,INVBUF}_${flavor}VT_${corner}_nldm_*.lib.gz]] {
+            if {[string match *250407* $file]} continue
+            read_liberty -corner $corner $file
+        }
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${flavor}VT_${corner}_nldm_220123.lib
+    }
+    if {$level eq "top"} {
+        read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+        read_liberty -corner $corner $lib_dir/fakeram7_256x256.lib
+    }
+}
+
+# ---------------------------------------------------------------- Netlists
+# The clock trees are built, so port budgets count from the registers' mean
+# arrival as in sign-off.
+set clock_tree_built 1
+# Every tile enters as its routed netlist with its own parasitics, so paths
+# that cross the tile boundary are timed from register to register.
+read_verilog $::env(FLAT_TILE_NETLIST)
+if {$level eq "top"} {
+    read_verilog $::env(FLAT_TOP_NETLIST)
+    link_design ffe_top
+    read_sdc constraints/ffe_top_func.sdc
+    read_spef $::env(FLAT_TOP_SPEF)
+    foreach cell [get_cells * -filter "ref_name == ffe_tile"] {
+        read_spef -path [get_full_name $cell] $::env(FLAT_TILE_SPEF)
+    }
+} else {
+    link_design ffe_tile
+    read_sdc constraints/ffe_tile_func.sdc
+    read_spef $::env(FLAT_TILE_SPEF)
+}
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------- Slack
+# Setup at the slow corner, hold at the slow and the fast one.
+set checks {{SS max setup} {SS min hold} {FF min hold}}
+set lines  {}
+set failed 0
+file mkdir $out
+foreach check $checks {
+    lassign $check corner delay name
+    set slack [sta::worst_slack_cmd $delay]
+    sta::redirect_string_begin
+    report_checks -scene $corner -path_delay $delay -group_path_count 5 -format full_clock_expanded
+    set paths [sta::redirect_string_end]
+    set file [open $out/flat_${level}_${name}_${corner}.rpt w]
+    puts $file $paths
+    close $file
+    if {![regexp {([-0-9.]+)\s+slack} $paths -> slack]} {
+        lappend lines "$name $corner: no path reported"
+        set failed 1
+        continue
+    }
+    set verdict [expr {$slack < 0 ? "FAIL" : "pass"}]
+    if {$slack < 0} { set failed 1 }
+    lappend lines [format "%-5s %s: worst slack %8.1f ps  %s" $name $corner $slack $verdict]
+}
+
+set summary [open $out/flat_$level.rpt w]
+puts $summary [join $lines \n]
+close $summary
+puts [join $lines \n]
+if {$failed} {
+    puts "check_flat_timing: FAIL"
+    exit 1
+}
+puts "check_flat_timing: pass"
