@@ -43,6 +43,7 @@ step top-early  signoff run signoff/ffe_top.toml --early build/top/synth/ffe_top
 
 # Floorplan and scan targets
 step floorplan  make check-floorplan
+step top-floorplan make check-floorplan-top
 
 if [ $failed -gt 0 ]; then
     echo "failed: ${failures[*]}"
