@@ -22,4 +22,5 @@ paths, the diagnosis and the fix.
    3     ffe_tile    detailed route  44ab49c     +32    0      +3.6    0         0     1,883       r02_tile_route.rst
    4     ffe_tile    sign-off        3350876     +41    0      +4.9    0         0     1,865       r03_tile_signoff.rst
    5     ffe_top     trial route     ce21879     +72    0      .       10,236    .     .           r04_top_trial_route.rst
+   6     ffe_tile    sign-off PASS   5371578     +41    0      +4.9    0         0     1,865       r05_tile_signoff_pass.rst
    ====  ==========  ==============  ==========  =====  =====  ======  ========  ====  ==========  ===========================
