@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# top.mk    Top synthesis, floorplan, placement and trial route targets
+# top.mk    Top synthesis, layout, GDS and picture targets
 # ----------------------------------------------------------------------------
 
 include tools/top.mk
@@ -34,7 +34,7 @@ define stage
 endef
 endif
 
-.PHONY: synth-top floorplan-top place-top groute-top picture-top
+.PHONY: synth-top floorplan-top place-top groute-top cts-top route-top final-top picture-top picture-place-top
 
 # ---------------------------------------------------------------- Synthesis
 synth-top:
@@ -76,9 +76,61 @@ groute-top: place-top
 		$(TOP_BUILD)/groute.odb $(TOP_BUILD)/groute_overflow.rpt, \
 		$(call layout,flow/top/groute.tcl,$(TOP_BUILD),$(TOP_BUILD)/groute.log,$(TOP_SYNTH)/ffe_top.v))
 
-# ---------------------------------------------------------------- Picture
-# The router draws no pictures, so OpenROAD renders the placed DEF off screen.
-picture-top: place-top
+# ---------------------------------------------------------------- Clock tree
+TOP_CTS_IN := $(TOP_BUILD)/place.odb $(TOP_SDC) $(TILE_LIBS) flow/common.tcl flow/checks.tcl \
+              flow/top/views.tcl flow/top/clock_figures.tcl flow/top/edge_padding.tcl flow/top/cts.tcl
+
+cts-top: place-top
+	$(call stage,$(TOP_BUILD)/cts,$(TOP_CTS_IN), \
+		$(TOP_BUILD)/cts.odb $(TOP_BUILD)/cts.def, \
+		$(call layout,flow/top/cts.tcl,$(TOP_BUILD),$(TOP_BUILD)/cts.log,$(TOP_SYNTH)/ffe_top.v))
+
+# ---------------------------------------------------------------- Routing
+TOP_ROUTE_IN := $(TOP_BUILD)/cts.odb $(TOP_SDC) $(TILE_LIBS) flow/common.tcl flow/checks.tcl \
+                flow/top/views.tcl flow/top/clock_figures.tcl flow/top/edge_padding.tcl flow/top/route.tcl
+
+route-top: cts-top
+	$(call stage,$(TOP_BUILD)/route,$(TOP_ROUTE_IN), \
+		$(TOP_BUILD)/route.odb, \
+		$(call layout,flow/top/route.tcl,$(TOP_BUILD),$(TOP_BUILD)/route.log,$(TOP_SYNTH)/ffe_top.v))
+
+# ---------------------------------------------------------------- Fill, checks and GDS
+# KLayout streams the final DEF with the cells' layouts and merges the
+# tile's own GDS as the layout of its cell. The SRAMs have no layout and
+# stay black boxes. Its technology file names every LEF by its full path,
+# since the DEF is read from the build folder.
+ASAP7_DIR     := $(FLOW_HOME)/platforms/asap7
+TOP_CELL_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach flavor,L R,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+                 $(TILE_LEF) $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeram7_256x256.lef
+TOP_CELL_GDS  := $(foreach flavor,L R,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) build/tile/final.gds
+
+TOP_FINAL_IN := $(TOP_BUILD)/route.odb $(TOP_SDC) $(TILE_LIBS) $(TILE_LEF) build/tile/final.gds flow/common.tcl \
+                flow/checks.tcl flow/top/views.tcl flow/top/clock_figures.tcl flow/top/finish.tcl
+TOP_FINAL    := $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.gds
+
+final-top: route-top
+	$(call stage,$(TOP_BUILD)/final,$(TOP_FINAL_IN),$(TOP_FINAL), \
+		$(call layout,flow/top/finish.tcl,$(TOP_BUILD),$(TOP_BUILD)/final.log,$(TOP_SYNTH)/ffe_top.v) && \
+		python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
+			--output $(TOP_BUILD)/klayout.lyt --lef-files $(abspath $(TOP_CELL_LEFS)) \
+			--reference-dir $(abspath $(TOP_BUILD)) > $(TOP_BUILD)/gds.log 2>&1 && \
+		GDS_ALLOW_EMPTY='^fakeram' $(MEASURE) -o $(TOP_BUILD)/gds.log.usage $(PIN) klayout -zz \
+			-rd design_name=ffe_top -rd in_def=$(TOP_BUILD)/final.def -rd in_files="$(TOP_CELL_GDS)" \
+			-rd seal_file= -rd layer_map= -rd tech_file=$(TOP_BUILD)/klayout.lyt \
+			-rd out_file=$(TOP_BUILD)/final.gds -r $(FLOW_HOME)/util/def2stream.py >> $(TOP_BUILD)/gds.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/gds.log; exit 1; })
+
+# ---------------------------------------------------------------- Pictures
+# The router draws no pictures, so OpenROAD renders a DEF off screen.
+picture-top: final-top
+	$(call stage,$(TOP_BUILD)/picture_final,$(TOP_BUILD)/final.def $(TILE_LEF) flow/top/picture.tcl, \
+		$(TOP_BUILD)/final.png, \
+		PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_PNG=$(TOP_BUILD)/final.png QT_QPA_PLATFORM=offscreen \
+		$(MEASURE) -o $(TOP_BUILD)/picture_final.log.usage $(PIN) openroad -no_splash -exit flow/top/picture.tcl \
+		> $(TOP_BUILD)/picture_final.log 2>&1 || { tail -20 $(TOP_BUILD)/picture_final.log; exit 1; })
+
+picture-place-top: place-top
 	$(call stage,$(TOP_BUILD)/picture,$(TOP_BUILD)/place.def $(TILE_LEF) flow/top/picture.tcl, \
 		$(TOP_BUILD)/place.png, \
 		PICTURE_DEF=$(TOP_BUILD)/place.def PICTURE_PNG=$(TOP_BUILD)/place.png QT_QPA_PLATFORM=offscreen \

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# picture.tcl    Picture of the placed top from its DEF
+# picture.tcl    Picture of the top from its DEF
 # ----------------------------------------------------------------------------
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
