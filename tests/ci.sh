@@ -28,8 +28,8 @@ step() {
 step model      make model-test
 
 # Function at both levels
-step tile-bench signoff run signoff/ffe_tile.toml --only lock,design,bench,mutants --out build/ci/tile_function -j 4
-step top-bench  signoff run signoff/ffe_top.toml --only lock,design,bench,mutants --out build/ci/top_function -j 4
+step tile-bench signoff run signoff/ffe_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/tile_function -j 4
+step top-bench  signoff run signoff/ffe_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function -j 4
 step fourstate  make fourstate
 
 # Tile through placement, then equivalence with the RTL
