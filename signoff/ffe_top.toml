@@ -161,3 +161,19 @@ name             = ["ring_*"]
 modes            = ["shift"]
 input_ns         = [0.0, 4.0]
 output_ns        = [0.0, 4.0]
+
+# Ring bridge
+[[crossing]]
+scheme           = "synchroniser"
+from             = ["u_bridge.request_toggle", "u_bridge.acknowledge_toggle"]
+reason           = "the bridge's request and acknowledge toggles each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme           = "qualified"
+from             = ["u_bridge.held_address", "u_bridge.held_data", "u_bridge.held_write"]
+reason           = "the held access is stable while the request toggle is raised, and the main side loads it only after the synchronized toggle changes"
+
+[[crossing]]
+scheme           = "qualified"
+from             = ["u_bridge.returned_status", "u_bridge.returned_data"]
+reason           = "the response is written with the acknowledge toggle and the ring side takes it only after the synchronized toggle changes"
