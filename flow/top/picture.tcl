@@ -13,7 +13,8 @@ read_lef $platform_dir/lef/fakeram7_256x256.lef
 read_def $::env(PICTURE_DEF)
 
 # Supply straps and the chip's M7 reservation would hide the cells.
-save_image -width 2400 \
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2400}]
+save_image -width $width \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Blockages/Routing false} \
     $::env(PICTURE_PNG)
