@@ -8,8 +8,8 @@ Run 8: first top sign-off
 
 The whole sign-off ran on the routed top of run 7 with the tile of run 6,
 as ``signoff run signoff/ffe_top.toml -j 8`` (output in
-``build/signoff/top_full_1``), on the configuration of commit 3d7794b less
-its bridge crossing entries. The lines below are those it had printed when
+``build/signoff/top_full_1``), on the configuration of commit 09134f8,
+before the bridge's crossings were listed. The lines below are those it had printed when
 this record was written; the timing, layout and DRC groups were still
 running::
 

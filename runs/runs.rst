@@ -24,5 +24,5 @@ paths, the diagnosis and the fix.
    5     ffe_top     trial route     ce21879     +72    0      .       10,236    .     .           r04_top_trial_route.rst
    6     ffe_tile    sign-off PASS   5371578     +41    0      +4.9    0         0     1,865       r05_tile_signoff_pass.rst
    7     ffe_top     detailed route  09134f8     +37    0      +3.0    0         .     42,284      r06_top_route.rst
-   8     ffe_top     sign-off        3d7794b     +174   0      -0.45   0         .     42,284      r07_top_signoff.rst (flat)
+   8     ffe_top     sign-off        09134f8     +174   0      -0.45   0         .     42,284      r07_top_signoff.rst (flat)
    ====  ==========  ==============  ==========  =====  =====  ======  ========  ====  ==========  ===========================
