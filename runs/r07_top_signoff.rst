@@ -59,3 +59,28 @@ own parasitics) read::
 The three failing hold paths run from ``u_capture.data_q`` into capture
 SRAM 2's write data, by 0.45 ps at most. The flow read +3.0 ps at FF with the
 tile's timing view; a hold ECO on the routed top is the next step.
+
+A separate run of the timing and layout groups on the same layout
+(``signoff run signoff/ffe_top.toml --only timing,layout``, output in
+``build/signoff/top_timing_layout``) passed every item, antenna aside
+(N/A, the kit has no antenna rules):
+
+.. table:: Top timing and layout at sign-off
+
+   ===========================  ============
+   Figure                       Value
+   ===========================  ============
+   Setup slack SS / TT / FF     +42.5 / +178.1 / +218.9 ps
+   Hold slack SS / TT / FF      +19.6 / +11.8 / +0.7 ps
+   Clock latency, skew          419 ps, 33 ps
+   Port register skew           14.6 ps
+   Clock slew (TT)              32 ps
+   Router violations            0
+   Static IR drop               0.916% (limit 1.6%)
+   Power (workload)             90.7 mW
+   ===========================  ============
+
+Sign-off reads hold at FF as +0.7 ps on ``feed_south_q`` to
+``look_south_q``, while the project's flat check, which times the tiles by
+their netlists and parasitics, reads -0.45 ps into capture SRAM 2. Both are
+thin; the hold ECO is to leave margin on both paths.
