@@ -21,8 +21,12 @@ synthesize = $(MEASURE) -o $(5)/usage.txt \
 # FLOW_CPUS, a list such as 9-14, pins the router to those cores.
 PIN := $(if $(strip $(FLOW_CPUS)),taskset -c $(FLOW_CPUS))
 
+# Steps that take laypnr's own commands stand in tools/hooks (flow/hooks.tcl);
+# every layout stage counts them among its inputs.
+FLOW_HOOKS_IN := flow/hooks.tcl $(sort $(wildcard tools/hooks/*.tcl))
+
 # $(call layout,SCRIPT,OUT,LOG,NETLIST)
-layout = FLOW_OUT=$(2) FLOW_NETLIST=$(4) FLOW_THREADS=$(FLOW_THREADS) FLOW_VT='$(FLOW_VT)' \
+layout = FLOW_HOOKS=tools/hooks FLOW_OUT=$(2) FLOW_NETLIST=$(4) FLOW_THREADS=$(FLOW_THREADS) FLOW_VT='$(FLOW_VT)' \
 	$(MEASURE) -o $(3).usage $(PIN) laypnr -exit $(1) > $(3) 2>&1 \
 	|| { tail -20 $(3); exit 1; }
 

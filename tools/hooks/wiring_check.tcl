@@ -1,0 +1,2 @@
+# wiring_check.tcl    laypnr counts opens and shorts of the routed wires
+set faults [check_wiring]
