@@ -6,6 +6,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir      $platform_dir/lib/NLDM
 set threads      [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 set_thread_count $threads
+source flow/hooks.tcl
 
 # Threshold flavors that repair may use; regular Vt is read for the ICG and the
 # port driver that the RTL and the constraints name.

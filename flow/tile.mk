@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 include tools/tools.mk
+include flow/gds.mk
 
 TILE_RTL    := $(shell python3 -c 'import json; print(*json.load(open("designs/ffe_tile.json"))["files"])')
 TILE_SDC    := constraints/ffe_tile_func.sdc constraints/ffe_tile_shift.sdc \
@@ -36,7 +37,7 @@ synth-tile:
 		$(call synthesize,ffe_tile,rst,constraints/ffe_tile_func.sdc,$(TILE_RTL),$(TILE_SYNTH)))
 
 # ---------------------------------------------------------------- Floorplan
-TILE_FLOORPLAN_IN := $(TILE_SYNTH)/synth.v $(TILE_SDC) flow/common.tcl flow/scan_swap.tcl \
+TILE_FLOORPLAN_IN := $(FLOW_HOOKS_IN) $(TILE_SYNTH)/synth.v $(TILE_SDC) flow/common.tcl flow/scan_swap.tcl \
                      flow/tile/floorplan.tcl flow/tile/pdn.tcl flow/tile/pins.tcl
 
 floorplan-tile: synth-tile
@@ -45,7 +46,7 @@ floorplan-tile: synth-tile
 		$(call layout,flow/tile/floorplan.tcl,$(TILE_BUILD),$(TILE_BUILD)/floorplan.log,$(TILE_SYNTH)/synth.v))
 
 # ---------------------------------------------------------------- Placement
-TILE_PLACE_IN := $(TILE_BUILD)/floorplan.odb $(TILE_SDC) flow/common.tcl flow/checks.tcl flow/scan_stitch.tcl \
+TILE_PLACE_IN := $(FLOW_HOOKS_IN) $(TILE_BUILD)/floorplan.odb $(TILE_SDC) flow/common.tcl flow/checks.tcl flow/scan_stitch.tcl flow/scan_procs.tcl \
                  flow/tile/place.tcl
 
 place-tile: floorplan-tile
@@ -54,7 +55,7 @@ place-tile: floorplan-tile
 		$(call layout,flow/tile/place.tcl,$(TILE_BUILD),$(TILE_BUILD)/place.log,$(TILE_SYNTH)/synth.v))
 
 # ---------------------------------------------------------------- Clock tree
-TILE_CTS_IN := $(TILE_BUILD)/place.odb $(TILE_SDC) flow/common.tcl flow/checks.tcl flow/tile/cts.tcl
+TILE_CTS_IN := $(FLOW_HOOKS_IN) $(TILE_BUILD)/place.odb $(TILE_SDC) flow/common.tcl flow/checks.tcl flow/tile/cts.tcl
 
 cts-tile: place-tile
 	$(call stage,$(TILE_BUILD)/cts,$(TILE_CTS_IN), \
@@ -62,7 +63,7 @@ cts-tile: place-tile
 		$(call layout,flow/tile/cts.tcl,$(TILE_BUILD),$(TILE_BUILD)/cts.log,$(TILE_SYNTH)/synth.v))
 
 # ---------------------------------------------------------------- Routing
-TILE_ROUTE_IN := $(TILE_BUILD)/cts.odb $(TILE_SDC) flow/common.tcl flow/checks.tcl flow/tile/route.tcl
+TILE_ROUTE_IN := $(FLOW_HOOKS_IN) $(TILE_BUILD)/cts.odb $(TILE_SDC) flow/common.tcl flow/checks.tcl flow/tile/route.tcl
 
 route-tile: cts-tile
 	$(call stage,$(TILE_BUILD)/route,$(TILE_ROUTE_IN), \
@@ -70,18 +71,24 @@ route-tile: cts-tile
 		$(call layout,flow/tile/route.tcl,$(TILE_BUILD),$(TILE_BUILD)/route.log,$(TILE_SYNTH)/synth.v))
 
 # ---------------------------------------------------------------- Fill, checks and GDS
-TILE_FINAL_IN := $(TILE_BUILD)/route.odb $(TILE_SDC) flow/common.tcl flow/checks.tcl flow/tile/finish.tcl
+# The GDS is streamed from the final DEF by KLayout.
+TILE_CELL_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach flavor,L R,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+TILE_CELL_GDS  := $(foreach flavor,L R,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+TILE_FINAL_IN := $(FLOW_HOOKS_IN) $(TILE_BUILD)/route.odb $(TILE_SDC) flow/common.tcl flow/checks.tcl flow/tile/finish.tcl
 TILE_FINAL    := $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(TILE_BUILD)/final.gds
 
 final-tile: route-tile
 	$(call stage,$(TILE_BUILD)/final,$(TILE_FINAL_IN),$(TILE_FINAL), \
-		$(call layout,flow/tile/finish.tcl,$(TILE_BUILD),$(TILE_BUILD)/final.log,$(TILE_SYNTH)/synth.v))
+		$(call layout,flow/tile/finish.tcl,$(TILE_BUILD),$(TILE_BUILD)/final.log,$(TILE_SYNTH)/synth.v) && \
+		$(call stream_gds,ffe_tile,$(TILE_BUILD)/final.def,$(TILE_CELL_LEFS),$(TILE_CELL_GDS), \
+			$(TILE_BUILD)/final.gds,$(TILE_BUILD)/gds.log))
 
 # ---------------------------------------------------------------- Views
 # Each corner's timing view is written in a session of its own, so that no
 # other corner's delays leak into it.
 TILE_VIEWS_OUT := $(TILE_BUILD)/views
-TILE_VIEWS_IN  := $(TILE_BUILD)/final.odb $(TILE_SDC) flow/checks.tcl flow/tile/views.tcl
+TILE_VIEWS_IN  := $(FLOW_HOOKS_IN) $(TILE_BUILD)/final.odb $(TILE_SDC) flow/checks.tcl flow/tile/views.tcl
 
 views-tile: final-tile
 	$(call stage,$(TILE_VIEWS_OUT)/views,$(TILE_VIEWS_IN), \

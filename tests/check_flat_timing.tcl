@@ -59,7 +59,7 @@ foreach check $checks {
     lassign $check corner delay name
     set slack [sta::worst_slack_cmd $delay]
     sta::redirect_string_begin
-    report_checks -scene $corner -path_delay $delay -group_path_count 5 -format full_clock_expanded
+    report_checks -scenes $corner -path_delay $delay -group_path_count 5 -format full_clock_expanded
     set paths [sta::redirect_string_end]
     set file [open $out/flat_${level}_${name}_${corner}.rpt w]
     puts $file $paths

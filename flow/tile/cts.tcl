@@ -20,9 +20,11 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 # and the sink slew inside the 60 ps limit at the typical corner.
 set_wire_rc -clock -layer M5
 
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -max_skew 20 -max_sink_slew 50
+set cts_args [list -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}]
+set cts_max_skew      20
+set cts_max_sink_slew 50
+tool_step clock_tree {clock_tree_synthesis {*}$cts_args}
 report_cts -out_file $reports/cts_tree.rpt
 
 # ---------------------------------------------------------------- Port budgets

@@ -28,7 +28,7 @@ drt::check_drc -output_file $reports/final_drc.rpt
 set report     [open $reports/final_drc.rpt]
 set violations [llength [regexp -all -inline {violation type} [read $report]]]
 close $report
-set faults     [check_wiring]
+tool_step wiring_check
 set antennas   [check_antennas -report_file $reports/final_antennas.rpt]
 check_supplies
 puts "final: router violations $violations, wiring faults $faults, antenna violations $antennas"
@@ -43,16 +43,10 @@ write_db      $out/final.odb
 write_def     $out/final.def
 write_verilog -remove_cells $physical_only $out/final.v
 
-set cell_gds {}
-foreach flavor $vt_read {
-    lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${flavor}_220121a.gds
-}
-write_gds -tech $platform_dir/KLayout/asap7.lyt -cells $cell_gds $out/final.gds
-
 # ---------------------------------------------------------------- Timing on extracted wires
 # The mission mode holds the scan controls low. Hold is also read with them
 # free, as in the repairs, which covers the shift paths.
-extract_parasitics -for_timing -exact -ext_model_file $platform_dir/rcx_patterns.rules
+tool_step extract {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules}
 proc slack_line {label corner} {
     set scene [sta::find_scene $corner]
     format "%s %s: setup slack %.1f ps, TNS %.1f ps; hold slack %.1f ps, TNS %.1f ps" $label $corner \

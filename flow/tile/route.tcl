@@ -13,7 +13,7 @@ set ::clock_tree_built 1
 read_constraints constraints/ffe_tile_func.sdc
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set_wire_rc -clock -layer M5
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+tool_step route_setup {}
 
 # ---------------------------------------------------------------- Global route
 set_routing_layers -signal M2-M6 -clock M4-M6
@@ -41,7 +41,8 @@ check_antennas -report_file $reports/route_antennas.rpt
 
 # ---------------------------------------------------------------- Repair on extracted wires
 # Every net is extracted exactly, as in the final reports.
-repair_routed_timing -setup_margin 0 -hold_margin 5 \
-    -extract_args [list -exact -ext_model_file $platform_dir/rcx_patterns.rules]
+set routed_setup_margin 0
+set routed_hold_margin  5
+tool_step routed_repair
 
 write_db $out/route.odb

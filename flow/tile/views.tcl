@@ -9,6 +9,7 @@ set root     [pwd]
 set threads  [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 set_thread_count $threads
 source flow/checks.tcl
+source flow/hooks.tcl
 file mkdir $views
 
 # ---------------------------------------------------------------- Libraries
@@ -49,7 +50,7 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 
 # ---------------------------------------------------------------- Views
 source $platform_dir/setRC.tcl
-extract_parasitics -for_timing -exact -ext_model_file $platform_dir/rcx_patterns.rules
+tool_step extract {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules}
 write_timing_model -library_name ffe_tile_$corner -cell_name ffe_tile $views/ffe_tile_$corner.lib
 
 if {$corner eq "SS"} {

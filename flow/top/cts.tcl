@@ -16,8 +16,7 @@ file mkdir $reports
 # The timer notes that a tile's model cannot show its inputs switching
 # together, which holds for every hardened block and is no fault of the
 # constraints that read_constraints stops on.
-suppress_message STA 3792
-suppress_message STA 3793
+tool_step messages {}
 
 read_sdc constraints/ffe_top_func.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -40,9 +39,11 @@ check_placement
 # tree shallow over a die of 467 um, and skew is held to 20 ps, well inside
 # the 30 ps by which a port register may stray from the mean arrival.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-    -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-    -max_skew 20 -max_sink_slew 50
+set cts_args [list -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}]
+set cts_max_skew      20
+set cts_max_sink_slew 50
+tool_step clock_tree {clock_tree_synthesis {*}$cts_args}
 report_cts -out_file $reports/cts_tree.rpt
 
 # ---------------------------------------------------------------- Port budgets

@@ -12,8 +12,7 @@ set out     $::env(FLOW_OUT)
 set reports $out/reports
 file mkdir $reports
 
-suppress_message STA 3792
-suppress_message STA 3793
+tool_step messages {}
 set ::clock_tree_built 1
 read_constraints constraints/ffe_top_func.sdc
 
@@ -33,7 +32,7 @@ drt::check_drc -output_file $reports/final_drc.rpt
 set report     [open $reports/final_drc.rpt]
 set violations [llength [regexp -all -inline {violation type} [read $report]]]
 close $report
-set faults     [check_wiring]
+tool_step wiring_check
 set antennas   [check_antennas -report_file $reports/final_antennas.rpt]
 check_supplies
 check_macros
@@ -53,7 +52,7 @@ write_verilog -remove_cells $physical_only $out/final.v
 # ---------------------------------------------------------------- Timing on extracted wires
 # The mission mode holds the scan controls low. Hold is also read with them
 # free, as in the repairs, which covers the shift paths.
-extract_parasitics -for_timing -exact -ext_model_file $platform_dir/rcx_patterns.rules
+tool_step extract {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules}
 proc slack_line {label corner} {
     set scene [sta::find_scene $corner]
     format "%s %s: setup slack %.1f ps, TNS %.1f ps; hold slack %.1f ps, TNS %.1f ps" $label $corner \

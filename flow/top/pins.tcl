@@ -97,7 +97,7 @@ proc bus_bits {name count} {
 
 # Pins are given at the edge and move in by half their length; that notice
 # is left out.
-suppress_message PPL 70
+tool_step messages {}
 
 # ---------------------------------------------------------------- Clock entry
 # The clock enters at the middle of the south edge, in the central channel.

@@ -13,13 +13,12 @@ set out     $::env(FLOW_OUT)
 set reports $out/reports
 file mkdir $reports
 
-suppress_message STA 3792
-suppress_message STA 3793
+tool_step messages {}
 set ::clock_tree_built 1
 read_constraints constraints/ffe_top_func.sdc
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set_wire_rc -clock -layer M5
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+tool_step route_setup {}
 
 # ---------------------------------------------------------------- Global route
 # M7 is the only signal layer over the tiles, and a third of its tracks lie
@@ -59,11 +58,13 @@ write_db $out/droute.odb
 # than the tree builder's estimate, and the south band's leaves earlier, so
 # the port registers stood 30 ps off the mean. The routed tree is evened out
 # before the last repair, which then mends the hold that this moves.
-repair_clock_tree -max_skew 20 -extract_args [list -exact -ext_model_file $platform_dir/rcx_patterns.rules]
+set clock_repair_skew 20
+tool_step clock_repair
 
 # ---------------------------------------------------------------- Repair on extracted wires
 # Hold keeps 2 ps in hand against the extraction of sign-off.
-repair_routed_timing -setup_margin 0 -hold_margin 2 \
-    -extract_args [list -exact -ext_model_file $platform_dir/rcx_patterns.rules]
+set routed_setup_margin 0
+set routed_hold_margin  2
+tool_step routed_repair
 
 write_db $out/route.odb

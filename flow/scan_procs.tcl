@@ -1,0 +1,96 @@
+# ----------------------------------------------------------------------------
+# scan_procs.tcl    Procedures shared by the scan stitching of both levels
+# ----------------------------------------------------------------------------
+
+# ---------------------------------------------------------------- Domains
+# A flop's domain is the port that its clock comes from, traced back through
+# clock gates, buffers and inverters.
+proc clock_root {iterm} {
+    while 1 {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate; break }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set next [$inst findITerm CLK]
+        if {$next eq "NULL"} { set next [$inst findITerm A] }
+        if {$next eq "NULL"} { return [$inst getName] }
+        set iterm $next
+    }
+}
+
+# A synchronizer's first stage samples a signal from outside its own stages.
+proc is_sync_first {inst} {
+    if {![regexp -nocase {sync} [$inst getName]]} { return 0 }
+    foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [regexp -nocase {sync} [$driver getName]]
+            && [string match SDFH* [[$driver getMaster] getName]]} { return 0 }
+    }
+    return 1
+}
+
+# ---------------------------------------------------------------- Order
+# A chain must not end on a synchronizer's first stage: the last flop of a
+# chain that is one trades places with the last flop before it that is not.
+proc end_off_sync {chain} {
+    set tail [expr {[llength $chain] - 1}]
+    while {$tail > 0 && [is_sync_first [lindex $chain $tail]]} { incr tail -1 }
+    return [concat [lreplace $chain $tail $tail] [list [lindex $chain $tail]]]
+}
+
+proc split_by_x {insts parts} {
+    set keyed {}
+    foreach inst $insts { lappend keyed [list [lindex [$inst getLocation] 0] $inst] }
+    set sorted {}
+    foreach entry [lsort -integer -index 0 $keyed] { lappend sorted [lindex $entry 1] }
+    set groups {}
+    for {set part 0} {$part < $parts} {incr part} {
+        lappend groups [lrange $sorted [expr {$part * [llength $sorted] / $parts}] \
+            [expr {($part + 1) * [llength $sorted] / $parts - 1}]]
+    }
+    return $groups
+}
+
+proc serpentine {insts band southward} {
+    set rows {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        dict lappend rows [expr {$y / $band}] [list $x $inst]
+    }
+    set keys [lsort -integer [dict keys $rows]]
+    if {$southward} { set keys [lreverse $keys] }
+    set order {}
+    set eastward 1
+    foreach key $keys {
+        set members [lsort -integer -index 0 [dict get $rows $key]]
+        if {!$eastward} { set members [lreverse $members] }
+        foreach member $members { lappend order [lindex $member 1] }
+        set eastward [expr {!$eastward}]
+    }
+    return $order
+}
+
+# ---------------------------------------------------------------- Wiring
+# Removes a net that nothing reads any more, with the tie cells and buffers
+# that drove only it.
+proc remove_dead {net} {
+    if {[llength [$net getBTerms]]} return
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} return }
+    set inputs {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} return
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend inputs [$pin getNet] }
+        }
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] { remove_dead $input }
+}
+
