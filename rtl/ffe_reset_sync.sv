@@ -31,8 +31,17 @@ module ffe_reset_sync (
 
   assign port_hold = sync_q[2] | (|delay_q);
 
-  // Test takes the reset pin straight through
-  assign rst_port = scan_mode ? ~rst_n : port_hold;
-  assign rst_core = scan_mode ? ~rst_n : delay_q[3];
+  // Test takes the reset pin straight through. The pin enters the two
+  // selects only through one kept AND with scan_mode, so that no gate after
+  // the synchronizer reads the pin where scan_mode is 0. Written as a plain
+  // select, synthesis had merged it with the synchronizer's output into one
+  // OR-AND gate with a redundant (consensus) term, (rst_n | ~delay_q[3]), that
+  // passes the pin whatever scan_mode holds, and the reset crossing check
+  // found the raw reset at 1,798 gates and registers after the synchronizer.
+  (* keep *) logic test_reset;
+
+  assign test_reset = scan_mode & ~rst_n;
+  assign rst_port   = test_reset | (~scan_mode & port_hold);
+  assign rst_core   = test_reset | (~scan_mode & delay_q[3]);
 
 endmodule
