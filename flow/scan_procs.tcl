@@ -76,15 +76,15 @@ proc serpentine {insts band southward} {
 }
 
 # ---------------------------------------------------------------- Wiring
-# Removes a net that nothing reads any more, with the tie cells and buffers
-# that drove only it.
+# Removes a net that nothing reads any more, with the tie cells, buffers and
+# inverters that drove only it.
 proc remove_dead {net} {
     if {[llength [$net getBTerms]]} return
     foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} return }
     set inputs {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} return
+        if {![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]]} return
         foreach pin [$inst getITerms] {
             if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend inputs [$pin getNet] }
         }

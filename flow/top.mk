@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 include tools/top.mk
+include flow/gds.mk
 
 TOP_RTL    := $(shell python3 -c 'import json; print(*json.load(open("designs/ffe_top.json"))["files"])')
 TOP_SDC    := constraints/ffe_top_func.sdc constraints/ffe_top_shift.sdc constraints/ffe_top_clocks.sdc \
@@ -34,7 +35,7 @@ define stage
 endef
 endif
 
-.PHONY: synth-top floorplan-top place-top groute-top cts-top route-top final-top picture-top picture-place-top
+.PHONY: synth-top floorplan-top place-top groute-top cts-top route-top eco-top final-top picture-top picture-place-top
 
 # ---------------------------------------------------------------- Synthesis
 synth-top:
@@ -45,7 +46,7 @@ synth-top:
 
 # ---------------------------------------------------------------- Floorplan
 # The netlist is first linked to the abstracts, then floorplanned.
-TOP_FLOORPLAN_IN := $(TOP_SYNTH)/ffe_top.v $(TOP_SDC) $(TILE_LEF) $(TILE_LIBS) \
+TOP_FLOORPLAN_IN := $(FLOW_HOOKS_IN) $(TOP_SYNTH)/ffe_top.v $(TOP_SDC) $(TILE_LEF) $(TILE_LIBS) \
                     flow/common.tcl flow/scan_swap.tcl flow/top/import.tcl flow/top/views.tcl \
                     flow/top/floorplan.tcl flow/top/macros.tcl flow/top/pdn.tcl flow/top/pins.tcl
 
@@ -56,9 +57,9 @@ floorplan-top: synth-top
 		$(call layout,flow/top/floorplan.tcl,$(TOP_BUILD),$(TOP_BUILD)/floorplan.log,$(TOP_SYNTH)/ffe_top.v))
 
 # ---------------------------------------------------------------- Placement
-TOP_PLACE_IN := $(TOP_BUILD)/floorplan.odb $(TOP_SDC) $(TILE_LIBS) \
+TOP_PLACE_IN := $(FLOW_HOOKS_IN) $(TOP_BUILD)/floorplan.odb $(TOP_SDC) $(TILE_LIBS) \
                 flow/common.tcl flow/top/views.tcl flow/top/place.tcl flow/top/port_registers.tcl \
-                flow/top/feed_registers.tcl flow/top/bands.tcl
+                flow/top/feed_registers.tcl flow/top/bands.tcl flow/top/scan_stitch.tcl flow/scan_procs.tcl
 
 place-top: floorplan-top
 	$(call stage,$(TOP_BUILD)/place,$(TOP_PLACE_IN), \
@@ -68,7 +69,7 @@ place-top: floorplan-top
 # ---------------------------------------------------------------- Trial global route
 # The floorplan is judged here: the stage fails on any overflow, after it
 # has saved the routed database and the congestion reports.
-TOP_GROUTE_IN := $(TOP_BUILD)/place.odb $(TOP_SDC) $(TILE_LIBS) \
+TOP_GROUTE_IN := $(FLOW_HOOKS_IN) $(TOP_BUILD)/place.odb $(TOP_SDC) $(TILE_LIBS) \
                  flow/common.tcl flow/top/views.tcl flow/top/groute.tcl
 
 groute-top: place-top
@@ -77,7 +78,7 @@ groute-top: place-top
 		$(call layout,flow/top/groute.tcl,$(TOP_BUILD),$(TOP_BUILD)/groute.log,$(TOP_SYNTH)/ffe_top.v))
 
 # ---------------------------------------------------------------- Clock tree
-TOP_CTS_IN := $(TOP_BUILD)/place.odb $(TOP_SDC) $(TILE_LIBS) flow/common.tcl flow/checks.tcl \
+TOP_CTS_IN := $(FLOW_HOOKS_IN) $(TOP_BUILD)/place.odb $(TOP_SDC) $(TILE_LIBS) flow/common.tcl flow/checks.tcl \
               flow/top/views.tcl flow/top/clock_figures.tcl flow/top/edge_padding.tcl flow/top/cts.tcl
 
 cts-top: place-top
@@ -86,7 +87,7 @@ cts-top: place-top
 		$(call layout,flow/top/cts.tcl,$(TOP_BUILD),$(TOP_BUILD)/cts.log,$(TOP_SYNTH)/ffe_top.v))
 
 # ---------------------------------------------------------------- Routing
-TOP_ROUTE_IN := $(TOP_BUILD)/cts.odb $(TOP_SDC) $(TILE_LIBS) flow/common.tcl flow/checks.tcl \
+TOP_ROUTE_IN := $(FLOW_HOOKS_IN) $(TOP_BUILD)/cts.odb $(TOP_SDC) $(TILE_LIBS) flow/common.tcl flow/checks.tcl \
                 flow/top/views.tcl flow/top/clock_figures.tcl flow/top/edge_padding.tcl flow/top/route.tcl
 
 route-top: cts-top
@@ -94,32 +95,33 @@ route-top: cts-top
 		$(TOP_BUILD)/route.odb, \
 		$(call layout,flow/top/route.tcl,$(TOP_BUILD),$(TOP_BUILD)/route.log,$(TOP_SYNTH)/ffe_top.v))
 
+# ---------------------------------------------------------------- Hold ECO
+# The routed database is repaired to a wider hold margin (flow/top/eco.tcl).
+TOP_ECO_IN := $(FLOW_HOOKS_IN) $(TOP_BUILD)/route.odb $(TOP_SDC) $(TILE_LIBS) flow/common.tcl flow/checks.tcl \
+              flow/top/views.tcl flow/top/clock_figures.tcl flow/top/eco.tcl
+
+eco-top: route-top
+	$(call stage,$(TOP_BUILD)/eco,$(TOP_ECO_IN), \
+		$(TOP_BUILD)/eco.odb, \
+		$(call layout,flow/top/eco.tcl,$(TOP_BUILD),$(TOP_BUILD)/eco.log,$(TOP_SYNTH)/ffe_top.v))
+
 # ---------------------------------------------------------------- Fill, checks and GDS
 # KLayout streams the final DEF with the cells' layouts and merges the
-# tile's own GDS as the layout of its cell. The SRAMs have no layout and
-# stay black boxes. Its technology file names every LEF by its full path,
-# since the DEF is read from the build folder.
-ASAP7_DIR     := $(FLOW_HOME)/platforms/asap7
+# tile's own GDS as the layout of its cell.
 TOP_CELL_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(foreach flavor,L R,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
                  $(TILE_LEF) $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeram7_256x256.lef
 TOP_CELL_GDS  := $(foreach flavor,L R,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) build/tile/final.gds
 
-TOP_FINAL_IN := $(TOP_BUILD)/route.odb $(TOP_SDC) $(TILE_LIBS) $(TILE_LEF) build/tile/final.gds flow/common.tcl \
+TOP_FINAL_IN := $(FLOW_HOOKS_IN) $(TOP_BUILD)/eco.odb $(TOP_SDC) $(TILE_LIBS) $(TILE_LEF) build/tile/final.gds flow/common.tcl \
                 flow/checks.tcl flow/top/views.tcl flow/top/clock_figures.tcl flow/top/finish.tcl
 TOP_FINAL    := $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.gds
 
-final-top: route-top
+final-top: eco-top
 	$(call stage,$(TOP_BUILD)/final,$(TOP_FINAL_IN),$(TOP_FINAL), \
 		$(call layout,flow/top/finish.tcl,$(TOP_BUILD),$(TOP_BUILD)/final.log,$(TOP_SYNTH)/ffe_top.v) && \
-		python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
-			--output $(TOP_BUILD)/klayout.lyt --lef-files $(abspath $(TOP_CELL_LEFS)) \
-			--reference-dir $(abspath $(TOP_BUILD)) > $(TOP_BUILD)/gds.log 2>&1 && \
-		GDS_ALLOW_EMPTY='^fakeram' $(MEASURE) -o $(TOP_BUILD)/gds.log.usage $(PIN) klayout -zz \
-			-rd design_name=ffe_top -rd in_def=$(TOP_BUILD)/final.def -rd in_files="$(TOP_CELL_GDS)" \
-			-rd seal_file= -rd layer_map= -rd tech_file=$(TOP_BUILD)/klayout.lyt \
-			-rd out_file=$(TOP_BUILD)/final.gds -r $(FLOW_HOME)/util/def2stream.py >> $(TOP_BUILD)/gds.log 2>&1 \
-		|| { tail -20 $(TOP_BUILD)/gds.log; exit 1; })
+		$(call stream_gds,ffe_top,$(TOP_BUILD)/final.def,$(TOP_CELL_LEFS),$(TOP_CELL_GDS), \
+			$(TOP_BUILD)/final.gds,$(TOP_BUILD)/gds.log))
 
 # ---------------------------------------------------------------- Pictures
 # The router draws no pictures, so OpenROAD renders a DEF off screen.

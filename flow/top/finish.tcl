@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 set design_top ffe_top
-set design_db  $::env(FLOW_OUT)/route.odb
+set design_db  $::env(FLOW_OUT)/eco.odb
 source flow/common.tcl
 source flow/top/views.tcl
 source flow/checks.tcl

@@ -21,6 +21,10 @@ source flow/top/feed_registers.tcl
 global_placement -timing_driven -routability_driven -density 0.6
 foreach inst $held { $inst setPlacementStatus PLACED }
 
+# ---------------------------------------------------------------- Scan chains
+# Stitched by location on the first global placement.
+source flow/top/scan_stitch.tcl
+
 # ---------------------------------------------------------------- Port buffers and repair
 estimate_parasitics -placement
 buffer_ports

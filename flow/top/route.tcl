@@ -41,6 +41,19 @@ detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $reports/route_congestion_repair.rpt -verbose
 
+# ---------------------------------------------------------------- Setup on the final global routes
+# Hold cells and the edge padding follow the first setup repair. With the
+# scan chains stitched, that repair was also taken back where it cost hold on
+# a chain's next flop, and on the new routes the coefficient broadcast into
+# the tiles read up to 159 ps late (run 10, while hold stood at +5.6 ps).
+# Setup is repaired once more on these routes, which reads +47.5 ps with
+# hold unchanged, and the design is routed again in full.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $reports/route_congestion_final.rpt -verbose
+
 estimate_parasitics -global_routing
 report_worst_slack -max > $reports/groute_setup.rpt
 report_worst_slack -min > $reports/groute_hold.rpt

@@ -1,0 +1,75 @@
+# ----------------------------------------------------------------------------
+# eco.tcl    Hold ECO on the routed top
+# ----------------------------------------------------------------------------
+# The routed top is read back and every hold end, at every corner and with
+# the scan controls free, is brought to ECO_HOLD_MARGIN_PS on wires
+# extracted exactly; setup is kept. The cells that the ECO adds are placed
+# and routed in the routed database, which the finish stage then takes.
+#
+# Why a wider margin than the route stage's 2 ps: three extractions read the
+# top's hold ends within about 4 ps of one another. On the first routed top
+# (commit 09134f8) the flow read +3.0 ps at FF, sign-off +0.7 ps, and the flat
+# timing of both levels (tests/check_flat_timing.tcl) -0.45 ps into capture
+# SRAM 2's write data. The SRAMs also have one typical view for every corner.
+
+set design_top ffe_top
+set design_db  $::env(FLOW_OUT)/route.odb
+source flow/common.tcl
+source flow/top/views.tcl
+source flow/checks.tcl
+source flow/top/clock_figures.tcl
+set out     $::env(FLOW_OUT)
+set reports $out/reports
+file mkdir $reports
+
+set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : 8}]
+
+tool_step messages {}
+set ::clock_tree_built 1
+read_constraints constraints/ffe_top_func.sdc
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_wire_rc -clock -layer M5
+tool_step route_setup {}
+
+# ---------------------------------------------------------------- Before
+proc hold_line {label} {
+    set fields {}
+    foreach corner {SS TT FF} {
+        set scene [sta::find_scene $corner]
+        lappend fields [format "%s %.1f" $corner [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+    }
+    set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
+    format "eco %s: hold %s ps; setup SS %.1f ps; %d cells" $label [join $fields ", "] $setup \
+        [llength [[ord::get_db_block] getInsts]]
+}
+
+tool_step extract {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules}
+set before [hold_line before]
+puts $before
+foreach corner {SS FF} {
+    report_checks -scenes $corner -path_delay min -group_path_count 20 -format end \
+        > $reports/eco_hold_before_[string tolower $corner].rpt
+}
+set count_before [llength [[ord::get_db_block] getInsts]]
+
+# ---------------------------------------------------------------- Repair
+set routed_setup_margin 0
+set routed_hold_margin  $eco_hold_margin
+tool_step routed_repair
+
+# ---------------------------------------------------------------- After
+tool_step extract {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules}
+set after [hold_line after]
+puts $after
+foreach corner {SS FF} {
+    report_checks -scenes $corner -path_delay min -group_path_count 20 -format end \
+        > $reports/eco_hold_after_[string tolower $corner].rpt
+}
+set summary [open $reports/eco_summary.rpt w]
+puts $summary "hold margin $eco_hold_margin ps"
+puts $summary $before
+puts $summary $after
+puts $summary "cells added [expr {[llength [[ord::get_db_block] getInsts]] - $count_before}]"
+close $summary
+
+write_db $out/eco.odb
