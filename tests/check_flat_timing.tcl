@@ -55,16 +55,21 @@ set checks {{SS max setup} {SS min hold} {FF min hold}}
 set lines  {}
 set failed 0
 file mkdir $out
+# The figure is the worst slack of the corner over every path group; the
+# report holds the five worst paths of each group. (The check first took the
+# slack of the first path in the report, which belongs to the first group,
+# and so read a crossing's max_delay path as the worst setup at SS.)
 foreach check $checks {
     lassign $check corner delay name
-    set slack [sta::worst_slack_cmd $delay]
     sta::redirect_string_begin
-    report_checks -scenes $corner -path_delay $delay -group_path_count 5 -format full_clock_expanded
+    report_checks -scenes $corner -path_delay $delay -group_path_count 5 -sort_by_slack \
+        -format full_clock_expanded
     set paths [sta::redirect_string_end]
     set file [open $out/flat_${level}_${name}_${corner}.rpt w]
     puts $file $paths
     close $file
-    if {![regexp {([-0-9.]+)\s+slack} $paths -> slack]} {
+    set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $delay]]
+    if {![regexp {slack} $paths] || ![string is double -strict $slack] || abs($slack) > 1e6} {
         lappend lines "$name $corner: no path reported"
         set failed 1
         continue

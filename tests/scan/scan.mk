@@ -10,7 +10,7 @@ ifndef TILE_BUILD
 include flow/tile.mk
 endif
 
-.PHONY: scan-tile
+.PHONY: scan-tile scan-top
 
 PYTHON       ?= python3
 SCAN_BUILD   := build/scan
@@ -68,5 +68,15 @@ SCAN_TILE_DEF     ?= $(TILE_BUILD)/final.def
 
 scan-tile: final-tile
 	$(call scan_flush,tile,$(SCAN_TILE_NETLIST),$(SCAN_TILE_DEF),,scan_mode=1,tb/models/icg_cell.v)
+
+# ---------------------------------------------------------------- Top
+# The tile's routed netlist stands in each tile instance, so that each top
+# chain is traced through its tile chain. The SRAMs take their models.
+SCAN_TOP_NETLIST ?= $(TOP_BUILD)/final.v
+SCAN_TOP_DEF     ?= $(TOP_BUILD)/final.def
+
+scan-top: final-top
+	$(call scan_flush,top,$(SCAN_TOP_NETLIST),$(SCAN_TOP_DEF),$(SCAN_TILE_NETLIST),scan_mode=1, \
+		tb/models/icg_cell.v tb/models/fakeram_256x64.v tb/models/fakeram7_256x256.v)
 
 endif
