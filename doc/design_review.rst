@@ -14,7 +14,8 @@ no part in it and read only the requirements and the plan. Each finding
 below was shown with a concrete failing case. A second review of the plan
 against the requirements added the findings R-1 to R-6, and the Murphi
 models of the protocol added M-1 and M-2. The first placement of the top
-added F-1, which changes the plan's floorplan. The table gives the failing
+added F-1, which changes the plan's floorplan, and F-2; the first routed top
+added F-3. The table gives the failing
 case, its severity, the fix now in the specification, and the bench run or
 flow step that covers it. Bench runs are named by their ``+test``
 argument.
@@ -26,43 +27,47 @@ The findings and their coverage are listed in the following table.
 
 .. table:: Review findings
 
-   =====  ========  =====================================================================  ==========================================================================  ==================================
-   ID     Severity  Failing case                                                           Fix                                                                         Covered by
-   =====  ========  =====================================================================  ==========================================================================  ==================================
-   DR-1   serious   c(0) = 127 plus an increment passed both limits and wrapped to -128     A result outside -128 to 127 is refused with RANGE                          bench ``training``
-   DR-2   serious   The eye used c(0) - sum of abs taps, so c(0) = 90, c(-1) = c(+1) = -15  Eye figure c(0) - 3 sum of abs taps, signed limit                            bench ``training``, model tests
+   =====  ========  ======================================================================  ============================================================================  ===========================================================
+   ID     Severity  Failing case                                                            Fix                                                                           Covered by
+   =====  ========  ======================================================================  ============================================================================  ===========================================================
+   DR-1   serious   c(0) = 127 plus an increment passed both limits and wrapped to -128     A result outside -128 to 127 is refused with RANGE                            bench ``training``
+   DR-2   serious   The eye used c(0) - sum of abs taps, so c(0) = 90, c(-1) = c(+1) = -15  Eye figure c(0) - 3 sum of abs taps, signed limit                             bench ``training``, model tests
                     read 60 while the PAM4 eye was closed
-   DR-3   minor     PRBS bit pairs skipped the Gray map                                    PRBS13Q and PRBS31Q are Gray mapped and never precoded                      bench ``prbs``, golden vectors
-   DR-4   minor     A limit lowered below the active set refused every later step          A broken limit refuses only steps that move further past it                 bench ``training``, model tests
-   DR-5   serious   Window and commit strobe reached the tile on one edge, so the first    Strobe registered in the tile one edge ahead; broadcast held on the load     bench ``commit``
+   DR-3   minor     PRBS bit pairs skipped the Gray map                                     PRBS13Q and PRBS31Q are Gray mapped and never precoded                        bench ``prbs``, golden vectors
+   DR-4   minor     A limit lowered below the active set refused every later step           A broken limit refuses only steps that move further past it                   bench ``training``, model tests
+   DR-5   serious   Window and commit strobe reached the tile on one edge, so the first     Strobe registered in the tile one edge ahead; broadcast held on the load      bench ``commit``
                     word of a frame used the old taps
-   DR-6   serious   A reset of one domain repeated or created a bridge transfer            Request toggle never reset; main side realigns and answers RESET in reset   Murphi messages model, bench ``reset_main``, ``reset_ring``
-   DR-7   serious   The clock-gated active set was never reset                             Reset in every such clock gate's enable; reset loads the preset              bench ``reset_main``, gate-level simulation
-   DR-8   serious   ``trn_req_ready`` accepted a request on the edge where reset acted      Ready falls four edges before the logic resets                              bench ``reset_main``
-   DR-9   serious   Two ring writes of taps let a training request commit a mixed set       Shadow copy and a single-cycle APPLY between evaluations                    Murphi models, bench ``ring``
-   DR-10  serious   IR-drop split and feed model could not close at the top                0.4% tile, 1.6% top, feed points along the straps, SRAM clocks gated        sign-off ``ir`` at both levels
-   DR-11  serious   Tile outline sized from synthesized area ended at 62 to 71%            Outline sized for 58% of the placed area, derived again after the first pass  project utilization check
-   DR-12  serious   100 ps skew between port groups broke the 30 ps port-register window   Port registers clocked within 30 ps of their mean from matched branches      sign-off ``clocks``, flat skew script
-   R-1    serious   After reset every tap was 0 and only the partner could change c(0),    Preset c(0) = 96 loaded by reset, ring PRESET command, APPLY leaves the      bench ``reset_main``, ``ring``
-                    so two such ends never trained                                         trained taps alone
-   R-2    serious   The ring port had no way to hold a second packet or refuse one in      ``ring_in_ready`` and ``ring_out_ready`` added, one packet held at a time    bench ``ring``, ``reset_ring``
+   DR-6   serious   A reset of one domain repeated or created a bridge transfer             Request toggle never reset; main side realigns and answers RESET in reset     Murphi messages model, bench ``reset_main``, ``reset_ring``
+   DR-7   serious   The clock-gated active set was never reset                              Reset in every such clock gate's enable; reset loads the preset               bench ``reset_main``, gate-level simulation
+   DR-8   serious   ``trn_req_ready`` accepted a request on the edge where reset acted      Ready falls four edges before the logic resets                                bench ``reset_main``
+   DR-9   serious   Two ring writes of taps let a training request commit a mixed set       Shadow copy and a single-cycle APPLY between evaluations                      Murphi models, bench ``ring``
+   DR-10  serious   IR-drop split and feed model could not close at the top                 0.4% tile, 1.6% top, feed points along the straps, SRAM clocks gated          sign-off ``ir`` at both levels
+   DR-11  serious   Tile outline sized from synthesized area ended at 62 to 71%             Outline sized for 58% of the placed area, derived again after the first pass  project utilization check
+   DR-12  serious   100 ps skew between port groups broke the 30 ps port-register window    Port registers clocked within 30 ps of their mean from matched branches       sign-off ``clocks``, flat skew script
+   R-1    serious   After reset every tap was 0 and only the partner could change c(0),     Preset c(0) = 96 loaded by reset, ring PRESET command, APPLY leaves the       bench ``reset_main``, ``ring``
+                    so two such ends never trained                                          trained taps alone
+   R-2    serious   The ring port had no way to hold a second packet or refuse one in       ``ring_in_ready`` and ``ring_out_ready`` added, one packet held at a time     bench ``ring``, ``reset_ring``
                     reset
-   R-3    serious   A main reset of four cycles is never seen by the ring side, so an      The main side answers every access that meets its reset with RESET; the     Murphi messages model, bench ``reset_main``
-                    access could hang or report a false success                            ring side needs to see no main reset
-   R-4    serious   A write raised just before a main reset was lost with no answer        Such an access ends with RESET and may or may not have taken effect          Murphi messages model, bench ``reset_main``
-   R-5    serious   The eye figure reaches -5,888 at 16 taps and wrapped in 13 bits        Eye figure, EYE_MIN and the comparison are 14-bit signed                    bench ``training``, model tests
-   R-6    minor     A ring write of a pattern SRAM while the pattern runs had no slot      Answered BUSY while SOURCE = 3; capture memory reads BUSY while in use      bench ``pattern``, ``capture``
-   M-1    serious   A main reset rewrote the response to RESET while the ring side was     The response register changes only with the acknowledge toggle             Murphi messages model, bench ``reset_main``
+   R-3    serious   A main reset of four cycles is never seen by the ring side, so an       The main side answers every access that meets its reset with RESET; the       Murphi messages model, bench ``reset_main``
+                    access could hang or report a false success                             ring side needs to see no main reset
+   R-4    serious   A write raised just before a main reset was lost with no answer         Such an access ends with RESET and may or may not have taken effect           Murphi messages model, bench ``reset_main``
+   R-5    serious   The eye figure reaches -5,888 at 16 taps and wrapped in 13 bits         Eye figure, EYE_MIN and the comparison are 14-bit signed                      bench ``training``, model tests
+   R-6    minor     A ring write of a pattern SRAM while the pattern runs had no slot       Answered BUSY while SOURCE = 3; capture memory reads BUSY while in use        bench ``pattern``, ``capture``
+   M-1    serious   A main reset rewrote the response to RESET while the ring side was      The response register changes only with the acknowledge toggle                Murphi messages model, bench ``reset_main``
                     sampling an answer already returned
-   F-1    serious   At TAPS 16 each tile has 703 inputs; the south row's could not cross   South row mirrored about x and fed from a south copy of the feeder's last    trial global route, floorplan check, bench ``commit``
-                    the north row on the 560 free M7 tracks, and the trial route           registers and the broadcast; 330 wires cross the array
+   F-1    serious   At TAPS 16 each tile has 703 inputs; the south row's could not cross    South row mirrored about x and fed from a south copy of the feeder's last     trial global route, floorplan check, bench ``commit``
+                    the north row on the 560 free M7 tracks, and the trial route            registers and the broadcast; 330 wires cross the array
                     overflowed by 10,236
-   F-2    serious   The south copy of the select register took the source select across     A feed register of its own in each band at edge 3, and a committed-set      placement timing of the top, bench ``workload`` (latency 9)
+   F-2    serious   The south copy of the select register took the source select across     A feed register of its own in each band at edge 3, and a committed-set        placement timing of the top, bench ``workload`` (latency 9)
                     the array in one cycle: 610 ps of logic left no time for the wire,      copy in each band with its own term precompute; latency 9 cycles
                     and synthesis shared the two broadcasts' term logic (833 wires)
-   M-2    serious   A main reset between two accesses cleared the shadow unseen, so a      The first access after a main reset is answered RESET, not executed          Murphi messages model, bench ``reset_main``
+   M-2    serious   A main reset between two accesses cleared the shadow unseen, so a       The first access after a main reset is answered RESET, not executed           Murphi messages model, bench ``reset_main``
                     later APPLY committed reset values under an OK
-   =====  ========  =====================================================================  ==========================================================================  ==================================
+   F-3    serious   Synthesis merged the ``scan_mode`` reset bypass with the                The reset pin is ANDed with ``scan_mode`` on a kept net, and only that net    sign-off ``crossings`` (run 12), bench
+                    synchronizer's output into OR-AND gates with the redundant term         enters the bypass (RTL of commit 896a9ba)                                     ``reset_main``, four-state check
+                    (rst_n or not delay_q[3]), so rst_n reached 1,798 gates and
+                    registers with ``scan_mode`` at 0
+   =====  ========  ======================================================================  ============================================================================  ===========================================================
 
 3 Changes to the plan
 =====================

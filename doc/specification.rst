@@ -103,20 +103,20 @@ register.
 
 .. table:: Pipeline
 
-   ====  ==================================================================  ======================
-   Edge  Register                                                            Place
-   ====  ==================================================================  ======================
-   0     Input register (``pcs_data``, ``pcs_frame``)                        North band, at the pins
-   1     Gray map and precoder, PRBS words, pattern word                     North band
-   2     Source select; commit strobe for word j                             North band
-   3     Feed registers (north and south copies); committed set copies       North and south bands
-   4     Look-ahead (word j, tail of word j-1); broadcast register on commit North and south bands; tile
-   5     Tile window register; active set loads on a commit                  Tile, input edge
-   6     Term select and first carry-save levels                             Tile
-   7     Last carry-save levels and carry-propagate adder                    Tile
-   8     Round, saturate, encode; tile output register                       Tile, output edge
-   9     Output register in slot order (``ser_data``)                        South band, at the pins
-   ====  ==================================================================  ======================
+   ====  ===================================================================  ===========================
+   Edge  Register                                                             Place
+   ====  ===================================================================  ===========================
+   0     Input register (``pcs_data``, ``pcs_frame``)                         North band, at the pins
+   1     Gray map and precoder, PRBS words, pattern word                      North band
+   2     Source select; commit strobe for word j                              North band
+   3     Feed registers (north and south copies); committed set copies        North and south bands
+   4     Look-ahead (word j, tail of word j-1); broadcast register on commit  North and south bands; tile
+   5     Tile window register; active set loads on a commit                   Tile, input edge
+   6     Term select and first carry-save levels                              Tile
+   7     Last carry-save levels and carry-propagate adder                     Tile
+   8     Round, saturate, encode; tile output register                        Tile, output edge
+   9     Output register in slot order (``ser_data``)                         South band, at the pins
+   ====  ===================================================================  ===========================
 
 The latency from the edge that samples PCS word j to the edge that launches
 output word j is 9 cycles, against the limit of 12. The window of word j is
@@ -173,8 +173,8 @@ status edge, so the next request can be taken on edge a+4.
 The checks use two figures, each computed for the current pending set and
 for the candidate:
 
-- swing S = sum of |c(k)| over all taps, 13 bits unsigned,
-- eye E = c(0) - 3 sum over k not 0 of |c(k)|, 14 bits signed.
+- swing S = sum of \|c(k)\| over all taps, 13 bits unsigned,
+- eye E = c(0) - 3 sum over k not 0 of \|c(k)\|, 14 bits signed.
 
 E is the half-opening of the PAM4 eye in tap units. At 16 taps E reaches
 -128 - 3 * 15 * 128 = -5,888, so 14 bits hold it where 13 would wrap.
@@ -258,7 +258,15 @@ domains: two chains in each tile, 16 chains at the top that each pass through
 one tile chain, and one chain in the ring domain. Clock gates are ASAP7 ICG
 cells behind the wrapper ``ffe_clock_gate``, with the test enable on
 ``scan_en``. The clock of each SRAM is gated off while the SRAM is idle.
-``scan_mode`` bypasses the reset synchronizers during test.
+``scan_mode`` bypasses the reset synchronizers during test. The reset pin
+enters that bypass only through one kept AND with ``scan_mode``, so that with
+``scan_mode`` at 0 no gate after a synchronizer reads the pin.
+
+Each main-clock top chain enters its tile chain at ``scan_in[i]`` and then
+runs through about 403 of the top's own main-clock flops near that tile to
+``scan_out[i]``; the ring chain holds the 196 ring-clock flops. The chains
+are stitched by location after the first global placement, and none ends on
+a synchronizer's first stage.
 
 9 Units
 =======
@@ -268,9 +276,9 @@ data synchronizers sit behind wrapper modules.
 
 .. table:: Units
 
-   ======================  =====  ==============================================================
+   ======================  =====  ======================================================================
    Unit                    Level  Function
-   ======================  =====  ==============================================================
+   ======================  =====  ======================================================================
    ``ffe_tile_select``     tile   Selects one of four broadcast terms per tap and symbol
    ``ffe_tile_sum``        tile   Pipelined carry-save adder tree and final adder, 12 sums
    ``ffe_tile_quant``      tile   Round, saturate, offset binary, thermometer and binary split
@@ -284,7 +292,7 @@ data synchronizers sit behind wrapper modules.
    ``ffe_regs``            top    Configuration and status registers in the main clock domain
    ``ffe_capture``         top    Capture control, code encoder and read-back of the capture SRAMs
    ``ffe_slot_map``        top    Output registers in serializer slot order
-   ======================  =====  ==============================================================
+   ======================  =====  ======================================================================
 
 10 Sizing
 =========
@@ -334,10 +342,16 @@ are derived in the floorplan script from the tile's abstract.
    ============  ===========  ==========================================================================
    Region        Size (um)    Contents
    ============  ===========  ==========================================================================
-   Tile array    260 x 127    Four columns of two tiles, channels of 10 um between columns and 12 um between rows; column c holds tile 2c (north, R0) and tile 2c+1 (south, mirrored about the x axis)
-   North band    260 x 46     PCS input flops in symbol order at the edge, feeder under them, north coefficient broadcast at the centre
-   South band    260 x 59     South copy of the feeder's select, look-ahead and tail registers and of the broadcast, transpose, ``ser_data`` flops in slot order at the edge, capture encoders, clock entry
-   West band     about 104    Training, ring node, bridge, registers, scan ports; capture SRAMs 0 and 1 and pattern SRAM 0, pins facing east
+   Tile array    260 x 127    Four columns of two tiles, channels of 10 um between columns and 12 um
+                              between rows; column c holds tile 2c (north, R0) and tile 2c+1 (south,
+                              mirrored about the x axis)
+   North band    260 x 46     PCS input flops in symbol order at the edge, feeder under them, north
+                              coefficient broadcast at the centre
+   South band    260 x 59     South copy of the feeder's select, look-ahead and tail registers and of
+                              the broadcast, transpose, ``ser_data`` flops in slot order at the edge,
+                              capture encoders, clock entry
+   West band     about 104    Training, ring node, bridge, registers, scan ports; capture SRAMs 0 and 1
+                              and pattern SRAM 0, pins facing east
    East band     about 104    Capture SRAM 2 and pattern SRAMs 1 and 2, pins facing west
    Die           467 x 234
    ============  ===========  ==========================================================================
@@ -366,6 +380,19 @@ to reach their M6 pins, M8 and M9 straps above, and M5 straps over the SRAMs'
 M4 supply rails. Its supply pins are the M9 straps, fed at points along the
 straps under a 16 um pad on a 50 um grid for each rail.
 
+The outlines of the first full pass are held as goals: a later pass may not
+grow them unless a report calls for it. Each sign-off configuration bounds
+``die_area_um2`` by its outline.
+
+.. table:: Outlines of the first full pass
+
+   ============  =================  ==========  ===========  ===============================
+   Level         Die (um)           Die (um2)   Core (um2)   From
+   ============  =================  ==========  ===========  ===============================
+   ``ffe_tile``  57.51 x 57.51      3,307.4     3,184.3      runs 6 and 9, sign-off
+   ``ffe_top``   467.1 x 233.55     109,091.2   108,335.7    runs 8 and 12, sign-off
+   ============  =================  ==========  ===========  ===============================
+
 12 Budgets
 ==========
 
@@ -393,3 +420,12 @@ stack. Each pattern SRAM counts 2 mW and each capture SRAM 6 mW, and their
 clocks are off in the mission-mode workload. Clock skew across the
 hierarchy, tile registers included, is at most 100 ps, and SLVT cells are at
 most 28% of the cells at each level.
+
+13 RTL freeze
+=============
+
+The RTL is frozen at commit 896a9ba. Its last change, the reset bypass of
+section 8, was called for by the top's crossings check on the first routed
+top: "rst_n reaches u_coef.g_broadcast[0].u_gate_north.u_cell.ENA, which is
+no flip-flop ... and 1795 more". A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit.

@@ -2,9 +2,9 @@
 .. r01_tile_taps.rst    Tile size against TAPS and first placement
 .. ---------------------------------------------------------------------------
 
-=====================================
+======================================
 Run 1 and 2: tile sizing and placement
-=====================================
+======================================
 
 The tile was synthesized at TAPS 10, 12, 14 and 16 (ASAP7 LVT at SS,
 888 ps, registers kept) and placed at 12 and then at 16.

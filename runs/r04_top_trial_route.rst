@@ -2,9 +2,9 @@
 .. r04_top_trial_route.rst    First top placement and trial route
 .. ---------------------------------------------------------------------------
 
-===================================
+====================================
 Run 5: top placement and trial route
-===================================
+====================================
 
 The top was placed on the plan's floorplan with the real tile views of run
 3: a 410.8 x 233.6 um die, four columns of two R0 tiles, both rows fed from

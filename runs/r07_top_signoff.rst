@@ -56,7 +56,10 @@ own parasitics) read::
     hold  SS: worst slack     21.0 ps  pass
     hold  FF: worst slack     -0.5 ps  FAIL
 
-The three failing hold paths run from ``u_capture.data_q`` into capture
+(Later correction: the setup figure is the slack of the first path in the
+check's report, a crossing's ``max_delay`` path, not the worst setup path;
+the check was mended in run 11, see r09_top_scan.rst. The hold figures are
+the corner's worst.) The three failing hold paths run from ``u_capture.data_q`` into capture
 SRAM 2's write data, by 0.45 ps at most. The flow read +3.0 ps at FF with the
 tile's timing view; a hold ECO on the routed top is the next step.
 

@@ -24,5 +24,12 @@ paths, the diagnosis and the fix.
    5     ffe_top     trial route     ce21879     +72    0      .       10,236    .     .           r04_top_trial_route.rst
    6     ffe_tile    sign-off PASS   5371578     +41    0      +4.9    0         0     1,865       r05_tile_signoff_pass.rst
    7     ffe_top     detailed route  09134f8     +37    0      +3.0    0         .     42,284      r06_top_route.rst
-   8     ffe_top     sign-off        09134f8     +174   0      -0.45   0         .     42,284      r07_top_signoff.rst (flat)
+   8     ffe_top     sign-off        09134f8     +43    0      -0.45   0         .     42,284      r07_top_signoff.rst (flat hold)
+   9     ffe_tile    sign-off PASS   13d08ea     +41    0      +4.9    0         0     1,865       r08_tile_gds.rst
+   10    ffe_top     hold ECO        896a9ba*    +6     0      +8.1    0         0     .           r09_top_scan.rst
+   11    ffe_top     hold ECO, GDS   eae4ef8     +45    0      +8.2    0         0     42,469      r09_top_scan.rst
    ====  ==========  ==============  ==========  =====  =====  ======  ========  ====  ==========  ===========================
+
+\* Run 10 ran on the RTL of commit 896a9ba with the flow of commit eae4ef8
+less its last setup repair on global routes and the rename of the tiles'
+scan output nets, both of which run 10 called for.
