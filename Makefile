@@ -23,6 +23,17 @@ all: place-tile place-top
 # The top is synthesized against the tile's timing views.
 synth-top: views-tile
 
+# ---------------------------------------------------------------- Pictures for the docs
+# doc/images/ffe_top.png and ffe_tile.png are generated here from the routed
+# DEFs, at the widths that the README shows.
+.PHONY: doc-images
+doc-images: final-top final-tile
+	mkdir -p doc/images
+	PICTURE_DEF=build/top/final.def PICTURE_PNG=doc/images/ffe_top.png PICTURE_WIDTH=720 \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture.tcl > build/top/picture_doc.log 2>&1
+	PICTURE_DEF=build/tile/final.def PICTURE_PNG=doc/images/ffe_tile.png PICTURE_WIDTH=480 \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > build/tile/picture_doc.log 2>&1
+
 # ---------------------------------------------------------------- Model
 model-test:
 	$(PYTHON) -m unittest discover -s model -p 'test_*.py'

@@ -43,9 +43,11 @@ proc end_off_sync {chain} {
     return [concat [lreplace $chain $tail $tail] [list [lindex $chain $tail]]]
 }
 
-proc split_by_x {insts parts} {
+# Cuts instances into parts of nearly equal size, in order of their x
+# (axis 0) or y (axis 1) location.
+proc split_along {insts parts axis} {
     set keyed {}
-    foreach inst $insts { lappend keyed [list [lindex [$inst getLocation] 0] $inst] }
+    foreach inst $insts { lappend keyed [list [lindex [$inst getLocation] $axis] $inst] }
     set sorted {}
     foreach entry [lsort -integer -index 0 $keyed] { lappend sorted [lindex $entry 1] }
     set groups {}
@@ -55,6 +57,9 @@ proc split_by_x {insts parts} {
     }
     return $groups
 }
+
+proc split_by_x {insts parts} { split_along $insts $parts 0 }
+proc split_by_y {insts parts} { split_along $insts $parts 1 }
 
 proc serpentine {insts band southward} {
     set rows {}
@@ -94,3 +99,31 @@ proc remove_dead {net} {
     foreach input [lsort -unique $inputs] { remove_dead $input }
 }
 
+# The net of a scan input port, made if the port has none.
+proc port_net {block name} {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# Wires a chain: first_net feeds the first flop's SI, each flop's QN the next
+# SI, and the last QN the scan output port, whose old net goes if nothing
+# else reads it.
+proc stitch {block first_net chain out_name} {
+    set previous $first_net
+    foreach flop $chain {
+        set si [$flop findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [[$flop findITerm QN] getNet]
+    }
+    set out_bterm [$block findBTerm $out_name]
+    set old [$out_bterm getNet]
+    $out_bterm disconnect
+    $out_bterm connect $previous
+    if {$old ne "NULL" && $old ne $first_net} { remove_dead $old }
+}

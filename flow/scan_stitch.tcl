@@ -65,23 +65,6 @@ foreach entry [lsort -integer -index 0 $chains] port [lsort -integer -index 0 $p
     set in_name  [lindex $port 1]
     set out_name [string map {scan_in scan_out} $in_name]
 
-    set in_bterm [$block findBTerm $in_name]
-    set previous [$in_bterm getNet]
-    if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block $in_name]
-        $in_bterm connect $previous
-    }
-    foreach flop $chain {
-        set si [$flop findITerm SI]
-        $si disconnect
-        $si connect $previous
-        set previous [[$flop findITerm QN] getNet]
-    }
-
-    set out_bterm [$block findBTerm $out_name]
-    set old [$out_bterm getNet]
-    $out_bterm disconnect
-    $out_bterm connect $previous
-    if {$old ne "NULL"} { remove_dead $old }
+    stitch $block [port_net $block $in_name] $chain $out_name
     puts "scan_stitch: $in_name to $out_name, [llength $chain] flops of $root"
 }

@@ -32,24 +32,27 @@ set_wire_rc -clock -layer M5
 tool_step route_setup {}
 
 # ---------------------------------------------------------------- Before
-proc hold_line {label} {
+# Worst hold at each corner and setup at SS, with the worst hold ends at SS
+# and FF written to reports/eco_hold_LABEL_CORNER.rpt.
+proc hold_reading {label reports} {
     set fields {}
     foreach corner {SS TT FF} {
         set scene [sta::find_scene $corner]
         lappend fields [format "%s %.1f" $corner [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
     }
+    foreach corner {SS FF} {
+        report_checks -scenes $corner -path_delay min -group_path_count 20 -format end \
+            > $reports/eco_hold_${label}_[string tolower $corner].rpt
+    }
     set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
-    format "eco %s: hold %s ps; setup SS %.1f ps; %d cells" $label [join $fields ", "] $setup \
-        [llength [[ord::get_db_block] getInsts]]
+    set line [format "eco %s: hold %s ps; setup SS %.1f ps; %d cells" $label [join $fields ", "] $setup \
+        [llength [[ord::get_db_block] getInsts]]]
+    puts $line
+    return $line
 }
 
 tool_step extract {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules}
-set before [hold_line before]
-puts $before
-foreach corner {SS FF} {
-    report_checks -scenes $corner -path_delay min -group_path_count 20 -format end \
-        > $reports/eco_hold_before_[string tolower $corner].rpt
-}
+set before [hold_reading before $reports]
 set count_before [llength [[ord::get_db_block] getInsts]]
 
 # ---------------------------------------------------------------- Repair
@@ -59,12 +62,7 @@ tool_step routed_repair
 
 # ---------------------------------------------------------------- After
 tool_step extract {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules}
-set after [hold_line after]
-puts $after
-foreach corner {SS FF} {
-    report_checks -scenes $corner -path_delay min -group_path_count 20 -format end \
-        > $reports/eco_hold_after_[string tolower $corner].rpt
-}
+set after [hold_reading after $reports]
 set summary [open $reports/eco_summary.rpt w]
 puts $summary "hold margin $eco_hold_margin ps"
 puts $summary $before

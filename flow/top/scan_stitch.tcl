@@ -77,19 +77,6 @@ if {[llength $tile_chains] != 16} {
 # four stripes by x, each cut by y into a north and a south half, and each
 # half by x into two. The tiles stand in four columns of two, so each group
 # lies near one tile.
-proc split_by_y {insts parts} {
-    set keyed {}
-    foreach inst $insts { lappend keyed [list [lindex [$inst getLocation] 1] $inst] }
-    set sorted {}
-    foreach entry [lsort -integer -index 0 $keyed] { lappend sorted [lindex $entry 1] }
-    set groups {}
-    for {set part 0} {$part < $parts} {incr part} {
-        lappend groups [lrange $sorted [expr {$part * [llength $sorted] / $parts}] \
-            [expr {($part + 1) * [llength $sorted] / $parts - 1}]]
-    }
-    return $groups
-}
-
 proc centre_of {insts} {
     set sum_x 0
     set sum_y 0
@@ -138,21 +125,6 @@ proc group_order {insts pin_y band} {
 }
 
 # ---------------------------------------------------------------- Wiring
-proc stitch {block first_net chain out_name} {
-    set previous $first_net
-    foreach flop $chain {
-        set si [$flop findITerm SI]
-        $si disconnect
-        $si connect $previous
-        set previous [[$flop findITerm QN] getNet]
-    }
-    set out_bterm [$block findBTerm $out_name]
-    set old [$out_bterm getNet]
-    $out_bterm disconnect
-    $out_bterm connect $previous
-    if {$old ne "NULL" && $old ne $first_net} { remove_dead $old }
-}
-
 set total 0
 for {set chain 0} {$chain < 16} {incr chain} {
     lassign [lindex $tile_chains $chain] out_name iterm pin
@@ -171,14 +143,8 @@ through [llength $flops] flops of clk"
 }
 
 # The ring chain
-set in_bterm [$block findBTerm {scan_in[16]}]
-set first [$in_bterm getNet]
-if {$first eq "NULL"} {
-    set first [odb::dbNet_create $block {scan_in[16]}]
-    $in_bterm connect $first
-}
 set ring_chain [end_off_sync [serpentine $ring_flops $band 0]]
-stitch $block $first $ring_chain {scan_out[16]}
+stitch $block [port_net $block {scan_in[16]}] $ring_chain {scan_out[16]}
 puts "scan_stitch: scan_in\[16\] to scan_out\[16\] through [llength $ring_chain] flops of ring_clk"
 
 if {$total != [llength $main_flops]} {
