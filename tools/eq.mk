@@ -10,7 +10,7 @@ ifndef TILE_BUILD
 include flow/tile.mk
 endif
 
-.PHONY: eqcheck-tile
+.PHONY: equiv-tile
 
 EQ_THREADS ?= 4
 EQ_DB      ?= $(TILE_BUILD)/place.odb
@@ -66,7 +66,7 @@ endef
 export EQ_NETLIST_TCL EQ_JOB
 
 # ---------------------------------------------------------------- Check
-eqcheck-tile: place-tile
+equiv-tile: place-tile
 	rm -rf $(EQ_IN) && mkdir -p $(EQ_IN)
 	printf '%s\n' "$$EQ_NETLIST_TCL" > $(EQ_DIR)/netlist.tcl
 	laypnr -exit $(EQ_DIR)/netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 \
