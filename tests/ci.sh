@@ -34,7 +34,7 @@ step fourstate  make fourstate
 
 # Tile through placement, then equivalence with the RTL
 step tile-place make place-tile
-step tile-equiv make eqcheck-tile
+step tile-equiv make equiv-tile
 
 # Constraints of every level
 step tile-early signoff run signoff/ffe_tile.toml --early build/tile/place.def --out build/ci/tile_early
