@@ -52,7 +52,8 @@
       "+test=ring",
       "+test=capture",
       "+test=reset_main",
-      "+test=reset_ring"
+      "+test=reset_ring",
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",
