@@ -81,3 +81,43 @@ clock activity shows the fault, which the bench does not observe.
 The DRC check ran its deck on 226 of the die's 1,128 windows, and the IR
 drop is read with the SRAMs' power as their Liberty states it. The routing
 check held nets with a non-default rule to the LEF's spacing.
+
+Run 13: function checks with the counters run
+=============================================
+
+The bench's ``counters`` run (commit c88f5b3) issues 65,673 accepted and
+4,100 refused training requests and reads TRN_COUNT at 0x7FFF, 0x8000,
+0x8002, 0xFFFE, 0xFFFF and past saturation, and the refused field at 0x1000
+and 0x1004. On a scratch copy of the RTL whose accepted-counter increment
+reads bit 15 as 0, it fails with "read of 0004: 00000002, expected
+00008002"; the other ten runs pass on that copy. The refused field is not
+taken past 0x8000, because the run would then take about 40 s alone.
+
+The function checks then ran again at both levels, as ``signoff run
+signoff/ffe_top.toml --only design,bench,coverage,gatesim,mutants``
+(``build/signoff/top_function_2``) and the same for the tile
+(``build/signoff/tile_function_3``, whose bench list does not include the
+new run)::
+
+    ffe_top
+    PASS  design       14 of 14 items passed, 82 s
+    PASS  coverage     3 of 3 items passed, 112 s
+    PASS  bench        15 of 15 items passed, 232 s
+    PASS  gatesim      22 of 22 items passed, 356 s
+    PASS  mutants      2 of 2 items passed, 652 s
+            note: survivor 10 (all): rtl/ffe_clock_gate.sv:11: ... stuck at 1 at pin SE of u_tile_7.g_active[3].u_gate.u_cell
+    ffe_tile
+    PASS  design       14 of 14 items passed, 20 s
+    PASS  coverage     3 of 3 items passed, 189 s
+    PASS  bench        13 of 13 items passed, 268 s
+    PASS  gatesim      20 of 20 items passed, 356 s
+    PASS  mutants      2 of 2 items passed, 402 s
+
+At the top 29 of 30 mutants are now caught (96.7%, control mutants 100%),
+with lines at 99.6% and branches at 98.4%. These are partial runs; the
+whole sign-off of run 12 ran with the bench of ten runs.
+
+A run of the placement and goal checks (``build/signoff/top_goals``) read
+the top's die area against its new goal: 109,091.2 um2 against 109,091.3,
+passed. Its two bench goals could not be judged there, since the run held
+no bench.

@@ -29,6 +29,7 @@ paths, the diagnosis and the fix.
    10    ffe_top     hold ECO        896a9ba*    +6     0      +8.1    0         0     .           r09_top_scan.rst
    11    ffe_top     hold ECO, GDS   eae4ef8     +45    0      +8.2    0         0     42,469      r09_top_scan.rst
    12    ffe_top     sign-off PASS   eae4ef8     +48    0      +6.1    0         0     42,469      r10_top_signoff_pass.rst
+   13    both        function        c88f5b3     .      .      .       .         .     .           r10_top_signoff_pass.rst
    ====  ==========  ==============  ==========  =====  =====  ======  ========  ====  ==========  ===========================
 
 \* Run 10 ran on the RTL of commit 896a9ba with the flow of commit eae4ef8
