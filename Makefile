@@ -15,10 +15,13 @@ include tests/checks.mk
 
 PYTHON       ?= python3
 SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 
-.PHONY: all test model-test bench bench-tile bench-top early check-floorplan check-floorplan-top ci model signoff clean
+.PHONY: all test model-test bench bench-tile bench-top early check-floorplan check-floorplan-top ci model signoff signoff-tile signoff-top clean
 
-all: place-tile place-top
+# Every layout result: the tile to GDS with its views, and the top to GDS.
+all: final-tile views-tile final-top
 
 # The top is synthesized against the tile's timing views.
 synth-top: views-tile
@@ -57,6 +60,18 @@ bench-top:
 early: place-tile synth-top
 	$(SIGNOFF) run signoff/ffe_tile.toml --early build/tile/place.def
 	$(SIGNOFF) run signoff/ffe_top.toml --early build/top/synth/ffe_top.v
+
+# ---------------------------------------------------------------- Whole sign-off of each level
+# One whole run at a time: the top's run follows the tile's.
+signoff:
+	$(MAKE) signoff-tile
+	$(MAKE) signoff-top
+
+signoff-tile: final-tile
+	$(SIGNOFF) run signoff/ffe_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/tile
+
+signoff-top: final-top
+	$(SIGNOFF) run signoff/ffe_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/top
 
 # ---------------------------------------------------------------- Floorplan and scan targets
 check-floorplan: place-tile
