@@ -30,6 +30,10 @@ paths, the diagnosis and the fix.
    11    ffe_top     hold ECO, GDS   eae4ef8     +45    0      +8.2    0         0     42,469      r09_top_scan.rst
    12    ffe_top     sign-off PASS   eae4ef8     +48    0      +6.1    0         0     42,469      r10_top_signoff_pass.rst
    13    both        function        c88f5b3     .      .      .       .         .     .           r10_top_signoff_pass.rst
+   14    both        CI passed       df33977     .      .      .       .         .     .           r11_rebuild.rst
+   15    both        GDS, rebuilt    29dabad     +45    0      +8.2    0         0     42,469      r11_rebuild.rst (top)
+   16    ffe_tile    sign-off PASS   29dabad     +41    0      +4.9    0         0     1,865       r11_rebuild.rst
+   17    ffe_top     sign-off PASS   29dabad     +48    0      +6.1    0         0     42,469      r11_rebuild.rst
    ====  ==========  ==============  ==========  =====  =====  ======  ========  ====  ==========  ===========================
 
 \* Run 10 ran on the RTL of commit 896a9ba with the flow of commit eae4ef8
