@@ -20,7 +20,8 @@ directory and an empty build folder, at ``FLOW_THREADS=4``. Its last lines::
     ==== top-floorplan passed in 91 s
     11 passed, 0 failed
 
-The top bench's runs took 41 s in all, and the function check noted that
+The same check at commit 475c09c, after these runs' records, also gave
+11 passed and 0 failed. The top bench's runs took 41 s in all, and the function check noted that
 over 40 s slows the gate-level and mutant checks; it passed.
 
 Run 15: both levels to GDS, twice
