@@ -65,6 +65,15 @@ The project's own checks ran on this build and gave the figures of run 11:
    ``check-flat``       setup +43.0 ps SS; hold +10.6 ps SS, +3.0 ps FF
    ===================  ==========================================================
 
+The skew check had not been recorded failing before. Run on the same
+layout with its limit lowered to 40 ps (``make check-skew
+SKEW_LIMIT_PS=40``), it failed at every corner, as it should::
+
+    SS: 18556 registers, spread 49.7 ps (limit 40 ps), 0 without arrival: FAIL
+    TT: 18556 registers, spread 45.0 ps (limit 40 ps), 0 without arrival: FAIL
+    FF: 18556 registers, spread 45.8 ps (limit 40 ps), 0 without arrival: FAIL
+    check_skew: FAIL
+
 A first start of the sign-off was abandoned. The own checks had been
 started beside it with ``FLOW_THREADS=4``; since the thread count is one of
 every stage's inputs, they built the tile again at four threads while the
