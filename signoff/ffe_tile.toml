@@ -46,9 +46,3 @@ files            = ["rtl/ffe_pkg.sv", "rtl/ffe_clock_gate.sv", "rtl/ffe_tile_sel
                     "tb/models/icg_cell.v", "tb/ffe_tile_tb.sv"]
 timescale        = "1ns/1ps"
 plusargs         = ["+seed=1", "+seed=2"]
-
-# The tile's outline from the first full pass (run 6, 57.51 x 57.51 um),
-# held as a goal so that a later pass cannot grow it unseen.
-[[goal]]
-figure           = "die_area_um2"
-max              = 3307.5

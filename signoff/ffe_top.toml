@@ -177,9 +177,3 @@ reason           = "the held access is stable while the request toggle is raised
 scheme           = "qualified"
 from             = ["u_bridge.returned_status", "u_bridge.returned_data"]
 reason           = "the response is written with the acknowledge toggle and the ring side takes it only after the synchronized toggle changes"
-
-# The top's outline from the first full pass (runs 8 and 12, 467.1 x
-# 233.55 um), held as a goal so that a later pass cannot grow it unseen.
-[[goal]]
-figure           = "die_area_um2"
-max              = 109091.3
