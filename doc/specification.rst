@@ -323,8 +323,10 @@ No logic is added to reach a size.
 11 Floorplan
 ============
 
-The tile is square, sized for 58% utilization of its placed and routed
-cells. At TAPS = 16 the tile synthesizes to 1,533 um2, and scan, the clock
+The tile is square, sized for 58% utilization. Utilization is the area of
+the placed cells, taps and scan included, over the core area, read after
+placement and before the clock tree; the tree and the routed repair then
+add about two points. At TAPS = 16 the tile synthesizes to 1,533 um2, and scan, the clock
 tree and repair add about 20%, so the core is 1,533 x 1.2 / 0.58 = 3,172 um2
 and the tile is 57.51 um on a side with its margin. The plan's 74 um came
 from the 22,000-cell estimate. The tile routes on M1 to M6, with supply
@@ -380,9 +382,9 @@ to reach their M6 pins, M8 and M9 straps above, and M5 straps over the SRAMs'
 M4 supply rails. Its supply pins are the M9 straps, fed at points along the
 straps under a 16 um pad on a 50 um grid for each rail.
 
-The outlines of the first full pass are held as goals: a later pass may not
-grow them unless a report calls for it. Each sign-off configuration bounds
-``die_area_um2`` by its outline.
+The outlines at RTL freeze are held as goals of the specification: each
+level's limits bound ``die_area_um2``, at 3,380 um2 for the tile (the square
+that 58% gives, rounded) and 109,100 um2 for the top.
 
 .. table:: Outlines of the first full pass
 
@@ -420,6 +422,19 @@ stack. Each pattern SRAM counts 2 mW and each capture SRAM 6 mW, and their
 clocks are off in the mission-mode workload. Clock skew across the
 hierarchy, tile registers included, is at most 100 ps, and SLVT cells are at
 most 28% of the cells at each level.
+
+Hold repair works to a margin above the 8 ps hold uncertainty, because the
+flow's extraction, sign-off's and the flat timing of both levels read the
+same hold ends a few picoseconds apart. The tile is repaired to 5 ps after
+the clock tree and after routing, since a tile register's hold reads 4 to
+6 ps worse in flat timing than in the tile alone. The top is routed with a
+2 ps margin and then brought to 8 ps by the hold ECO on the routed database.
+On the first routed top the three readings of its worst hold end spread
+over 3.5 ps (flow +3.0 ps, sign-off +0.7 ps, flat timing -0.45 ps at FF into
+a capture SRAM's write data), and the SRAMs have one typical view for every
+corner, so 8 ps leaves the flat check above zero. The margins kept at
+sign-off are +6.1 ps at FF at the top and +3.0 ps in flat timing, and no
+later change may take either lower.
 
 13 RTL freeze
 =============
