@@ -22,54 +22,24 @@
     "sync": true
   },
   "bench": {
-    "top": "ffe_tb",
+    "top": "ffe_tile_tb",
     "files": [
-      "rtl/ffe_sync_bit.sv",
-      "rtl/ffe_reset_sync.sv",
-      "rtl/ffe_prbs.sv",
-      "rtl/ffe_feeder.sv",
-      "rtl/ffe_sram_pattern.sv",
-      "rtl/ffe_pattern.sv",
-      "rtl/ffe_sram_capture.sv",
-      "rtl/ffe_capture.sv",
-      "rtl/ffe_slot_map.sv",
-      "rtl/ffe_coef.sv",
-      "rtl/ffe_training.sv",
-      "rtl/ffe_ring_node.sv",
-      "rtl/ffe_ring_bridge.sv",
-      "rtl/ffe_regs.sv",
-      "rtl/ffe_top.sv",
-      "tb/models/fakeram_256x64.v",
-      "tb/models/fakeram7_256x256.v",
       "tb/models/icg_cell.v",
-      "tb/ffe_tb.sv"
+      "tb/ffe_tile_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
+    "data": [],
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=precode",
-      "+test=prbs",
-      "+test=pattern",
-      "+test=training",
-      "+test=commit",
-      "+test=ring",
-      "+test=capture",
-      "+test=reset_main",
-      "+test=reset_ring"
-    ],
-    "instance": "dut.u_tile_0"
+      "+test=traffic +seed=1",
+      "+test=traffic +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ffe_model.py",
-  "macros": [
-    "fakeram_256x64",
-    "fakeram7_256x256"
-  ],
+  "macros": [],
   "platform": "asap7",
   "flow": {
     "config": null,

@@ -25,24 +25,8 @@ output_pct       = [0, 60]
 driver           = "BUFx2_ASAP7_75t_R"
 load_ff          = 5.0
 
-[[macro]]
-name             = "fakeram_256x64"
-model            = ["tb/models/fakeram_256x64.v"]
-
-[[macro]]
-name             = "fakeram7_256x256"
-model            = ["tb/models/fakeram7_256x256.v"]
-
 [[inserted]]
 hold             = { scan_en = 0, scan_mode = 0 }
 ports            = ["scan_in*", "scan_out*"]
 stage            = "layout"
 reason           = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
-
-[[extra_bench]]
-top              = "ffe_tile_tb"
-files            = ["rtl/ffe_pkg.sv", "rtl/ffe_clock_gate.sv", "rtl/ffe_tile_select.sv",
-                    "rtl/ffe_tile_sum.sv", "rtl/ffe_tile_quant.sv", "rtl/ffe_tile.sv",
-                    "tb/models/icg_cell.v", "tb/ffe_tile_tb.sv"]
-timescale        = "1ns/1ps"
-plusargs         = ["+seed=1", "+seed=2"]
