@@ -1,29 +1,18 @@
 # ----------------------------------------------------------------------------
-# common.tcl    ASAP7 libraries, corners, design and parasitics
+# common.tcl    Stage set-up, libraries, design and parasitics
 # ----------------------------------------------------------------------------
 
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set lib_dir      $platform_dir/lib/NLDM
-set threads      [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 set_thread_count $threads
 source flow/hooks.tcl
+source flow/checks.tcl
 
-# Threshold flavors that repair may use; regular Vt is read for the ICG and the
-# port driver that the RTL and the constraints name.
-set vt_used [expr {[info exists ::env(FLOW_VT)] ? $::env(FLOW_VT) : "L"}]
-set vt_read [lsort -unique [concat $vt_used R]]
+set out     $::env(FLOW_OUT)
+set reports $out/reports
+file mkdir $reports
 
 # ---------------------------------------------------------------- Corners
-define_corners SS TT FF
-foreach corner {SS TT FF} {
-    foreach flavor $vt_read {
-        foreach file [lsort [glob $lib_dir/asap7sc7p5t_{SIMPLE,AO,OA,INVBUF}_${flavor}VT_${corner}_nldm_*.lib.gz]] {
-            if {[string match *250407* $file]} continue
-            read_liberty -corner $corner $file
-        }
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${flavor}VT_${corner}_nldm_220123.lib
-    }
-}
+source flow/libraries.tcl
 
 # ---------------------------------------------------------------- Design
 # A stage names its saved database, or the netlist and top to start from.

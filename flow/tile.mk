@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 include tools/tools.mk
+include flow/stage.mk
 include flow/gds.mk
 
 TILE_RTL    := $(shell python3 -c 'import json; print(*json.load(open("designs/ffe_tile.json"))["files"])')
@@ -10,22 +11,6 @@ TILE_SDC    := constraints/ffe_tile_func.sdc constraints/ffe_tile_shift.sdc \
                constraints/ffe_tile_clock.sdc constraints/ffe_tile_ports.sdc
 TILE_SYNTH  := build/synth/ffe_tile
 TILE_BUILD  := build/tile
-
-# ---------------------------------------------------------------- Content stamps
-# $(call stage,STAMP,INPUTS,OUTPUTS,COMMAND) runs COMMAND unless the recipe
-# and the content of every input match the last run that finished, and its
-# outputs are still there. Dates play no part.
-define stage
-	@mkdir -p $(dir $(1))
-	@digest=$$( { echo '$(subst ','\'',$(4))'; cat $(2); } | sha256sum | cut -c1-64 ) || exit 1; \
-	if [ "$$(cat $(1).sha256 2>/dev/null)" = "$$digest" ] && ls $(3) > /dev/null 2>&1; then \
-		echo "$(notdir $(1)): inputs unchanged"; \
-	else \
-		rm -f $(1).sha256; \
-		echo "$(notdir $(1)): running"; \
-		$(4) && echo $$digest > $(1).sha256; \
-	fi
-endef
 
 .PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile final-tile views-tile picture-tile
 
@@ -37,7 +22,7 @@ synth-tile:
 		$(call synthesize,ffe_tile,rst,constraints/ffe_tile_func.sdc,$(TILE_RTL),$(TILE_SYNTH)))
 
 # ---------------------------------------------------------------- Floorplan
-TILE_FLOORPLAN_IN := $(FLOW_HOOKS_IN) $(TILE_SYNTH)/synth.v $(TILE_SDC) flow/common.tcl flow/scan_swap.tcl \
+TILE_FLOORPLAN_IN := $(FLOW_HOOKS_IN) $(TILE_SYNTH)/synth.v $(TILE_SDC) $(FLOW_COMMON_IN) flow/scan_swap.tcl \
                      flow/tile/floorplan.tcl flow/tile/pdn.tcl flow/tile/pins.tcl
 
 floorplan-tile: synth-tile
@@ -46,7 +31,7 @@ floorplan-tile: synth-tile
 		$(call layout,flow/tile/floorplan.tcl,$(TILE_BUILD),$(TILE_BUILD)/floorplan.log,$(TILE_SYNTH)/synth.v))
 
 # ---------------------------------------------------------------- Placement
-TILE_PLACE_IN := $(FLOW_HOOKS_IN) $(TILE_BUILD)/floorplan.odb $(TILE_SDC) flow/common.tcl flow/checks.tcl flow/scan_stitch.tcl flow/scan_procs.tcl \
+TILE_PLACE_IN := $(FLOW_HOOKS_IN) $(TILE_BUILD)/floorplan.odb $(TILE_SDC) $(FLOW_COMMON_IN) flow/scan_stitch.tcl flow/scan_procs.tcl \
                  flow/tile/place.tcl
 
 place-tile: floorplan-tile
@@ -55,7 +40,7 @@ place-tile: floorplan-tile
 		$(call layout,flow/tile/place.tcl,$(TILE_BUILD),$(TILE_BUILD)/place.log,$(TILE_SYNTH)/synth.v))
 
 # ---------------------------------------------------------------- Clock tree
-TILE_CTS_IN := $(FLOW_HOOKS_IN) $(TILE_BUILD)/place.odb $(TILE_SDC) flow/common.tcl flow/checks.tcl flow/tile/cts.tcl
+TILE_CTS_IN := $(FLOW_HOOKS_IN) $(TILE_BUILD)/place.odb $(TILE_SDC) $(FLOW_COMMON_IN) flow/tile/cts.tcl
 
 cts-tile: place-tile
 	$(call stage,$(TILE_BUILD)/cts,$(TILE_CTS_IN), \
@@ -63,7 +48,7 @@ cts-tile: place-tile
 		$(call layout,flow/tile/cts.tcl,$(TILE_BUILD),$(TILE_BUILD)/cts.log,$(TILE_SYNTH)/synth.v))
 
 # ---------------------------------------------------------------- Routing
-TILE_ROUTE_IN := $(FLOW_HOOKS_IN) $(TILE_BUILD)/cts.odb $(TILE_SDC) flow/common.tcl flow/checks.tcl flow/tile/route.tcl
+TILE_ROUTE_IN := $(FLOW_HOOKS_IN) $(TILE_BUILD)/cts.odb $(TILE_SDC) $(FLOW_COMMON_IN) flow/tile/route.tcl
 
 route-tile: cts-tile
 	$(call stage,$(TILE_BUILD)/route,$(TILE_ROUTE_IN), \
@@ -75,7 +60,8 @@ route-tile: cts-tile
 TILE_CELL_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(foreach flavor,L R,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 TILE_CELL_GDS  := $(foreach flavor,L R,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
-TILE_FINAL_IN := $(FLOW_HOOKS_IN) $(TILE_BUILD)/route.odb $(TILE_SDC) flow/common.tcl flow/checks.tcl flow/tile/finish.tcl
+TILE_FINAL_IN := $(FLOW_HOOKS_IN) $(TILE_BUILD)/route.odb $(TILE_SDC) $(FLOW_COMMON_IN) flow/final_layout.tcl \
+                 flow/final_timing.tcl flow/tile/finish.tcl flow/gds_time.py
 TILE_FINAL    := $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(TILE_BUILD)/final.gds
 
 final-tile: route-tile

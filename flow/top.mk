@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 include tools/top.mk
+include flow/stage.mk
 include flow/gds.mk
 
 TOP_RTL    := $(shell python3 -c 'import json; print(*json.load(open("designs/ffe_top.json"))["files"])')
@@ -17,24 +18,6 @@ TILE_LEF   := $(TILE_VIEWS)/ffe_tile.lef
 TILE_LIBS  := $(TILE_VIEWS)/ffe_tile_SS.lib $(TILE_VIEWS)/ffe_tile_TT.lib $(TILE_VIEWS)/ffe_tile_FF.lib
 export TILE_VIEWS
 
-# ---------------------------------------------------------------- Content stamps
-# $(call stage,STAMP,INPUTS,OUTPUTS,COMMAND) runs COMMAND unless the recipe
-# and the content of every input match the last run that finished, and its
-# outputs are still there.
-ifndef stage
-define stage
-	@mkdir -p $(dir $(1))
-	@digest=$$( { echo '$(subst ','\'',$(4))'; cat $(2); } | sha256sum | cut -c1-64 ) || exit 1; \
-	if [ "$$(cat $(1).sha256 2>/dev/null)" = "$$digest" ] && ls $(3) > /dev/null 2>&1; then \
-		echo "$(notdir $(1)): inputs unchanged"; \
-	else \
-		rm -f $(1).sha256; \
-		echo "$(notdir $(1)): running"; \
-		$(4) && echo $$digest > $(1).sha256; \
-	fi
-endef
-endif
-
 .PHONY: synth-top floorplan-top place-top groute-top cts-top route-top eco-top final-top picture-top picture-place-top
 
 # ---------------------------------------------------------------- Synthesis
@@ -47,7 +30,7 @@ synth-top:
 # ---------------------------------------------------------------- Floorplan
 # The netlist is first linked to the abstracts, then floorplanned.
 TOP_FLOORPLAN_IN := $(FLOW_HOOKS_IN) $(TOP_SYNTH)/ffe_top.v $(TOP_SDC) $(TILE_LEF) $(TILE_LIBS) \
-                    flow/common.tcl flow/scan_swap.tcl flow/top/import.tcl flow/top/views.tcl \
+                    $(FLOW_COMMON_IN) flow/scan_swap.tcl flow/top/import.tcl flow/top/views.tcl \
                     flow/top/floorplan.tcl flow/top/macros.tcl flow/top/pdn.tcl flow/top/pins.tcl
 
 floorplan-top: synth-top
@@ -58,7 +41,7 @@ floorplan-top: synth-top
 
 # ---------------------------------------------------------------- Placement
 TOP_PLACE_IN := $(FLOW_HOOKS_IN) $(TOP_BUILD)/floorplan.odb $(TOP_SDC) $(TILE_LIBS) \
-                flow/common.tcl flow/top/views.tcl flow/top/place.tcl flow/top/port_registers.tcl \
+                $(FLOW_COMMON_IN) flow/top/views.tcl flow/top/place.tcl flow/top/port_registers.tcl \
                 flow/top/feed_registers.tcl flow/top/bands.tcl flow/top/scan_stitch.tcl flow/scan_procs.tcl
 
 place-top: floorplan-top
@@ -70,7 +53,7 @@ place-top: floorplan-top
 # The floorplan is judged here: the stage fails on any overflow, after it
 # has saved the routed database and the congestion reports.
 TOP_GROUTE_IN := $(FLOW_HOOKS_IN) $(TOP_BUILD)/place.odb $(TOP_SDC) $(TILE_LIBS) \
-                 flow/common.tcl flow/top/views.tcl flow/top/groute.tcl
+                 $(FLOW_COMMON_IN) flow/top/views.tcl flow/top/groute.tcl
 
 groute-top: place-top
 	$(call stage,$(TOP_BUILD)/groute,$(TOP_GROUTE_IN), \
@@ -78,7 +61,7 @@ groute-top: place-top
 		$(call layout,flow/top/groute.tcl,$(TOP_BUILD),$(TOP_BUILD)/groute.log,$(TOP_SYNTH)/ffe_top.v))
 
 # ---------------------------------------------------------------- Clock tree
-TOP_CTS_IN := $(FLOW_HOOKS_IN) $(TOP_BUILD)/place.odb $(TOP_SDC) $(TILE_LIBS) flow/common.tcl flow/checks.tcl \
+TOP_CTS_IN := $(FLOW_HOOKS_IN) $(TOP_BUILD)/place.odb $(TOP_SDC) $(TILE_LIBS) $(FLOW_COMMON_IN) \
               flow/top/views.tcl flow/top/clock_figures.tcl flow/top/edge_padding.tcl flow/top/cts.tcl
 
 cts-top: place-top
@@ -87,7 +70,7 @@ cts-top: place-top
 		$(call layout,flow/top/cts.tcl,$(TOP_BUILD),$(TOP_BUILD)/cts.log,$(TOP_SYNTH)/ffe_top.v))
 
 # ---------------------------------------------------------------- Routing
-TOP_ROUTE_IN := $(FLOW_HOOKS_IN) $(TOP_BUILD)/cts.odb $(TOP_SDC) $(TILE_LIBS) flow/common.tcl flow/checks.tcl \
+TOP_ROUTE_IN := $(FLOW_HOOKS_IN) $(TOP_BUILD)/cts.odb $(TOP_SDC) $(TILE_LIBS) $(FLOW_COMMON_IN) \
                 flow/top/views.tcl flow/top/clock_figures.tcl flow/top/edge_padding.tcl flow/top/route.tcl
 
 route-top: cts-top
@@ -97,7 +80,7 @@ route-top: cts-top
 
 # ---------------------------------------------------------------- Hold ECO
 # The routed database is repaired to a wider hold margin (flow/top/eco.tcl).
-TOP_ECO_IN := $(FLOW_HOOKS_IN) $(TOP_BUILD)/route.odb $(TOP_SDC) $(TILE_LIBS) flow/common.tcl flow/checks.tcl \
+TOP_ECO_IN := $(FLOW_HOOKS_IN) $(TOP_BUILD)/route.odb $(TOP_SDC) $(TILE_LIBS) $(FLOW_COMMON_IN) \
               flow/top/views.tcl flow/top/clock_figures.tcl flow/top/eco.tcl
 
 eco-top: route-top
@@ -113,8 +96,9 @@ TOP_CELL_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(TILE_LEF) $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeram7_256x256.lef
 TOP_CELL_GDS  := $(foreach flavor,L R,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) build/tile/final.gds
 
-TOP_FINAL_IN := $(FLOW_HOOKS_IN) $(TOP_BUILD)/eco.odb $(TOP_SDC) $(TILE_LIBS) $(TILE_LEF) build/tile/final.gds flow/common.tcl \
-                flow/checks.tcl flow/top/views.tcl flow/top/clock_figures.tcl flow/top/finish.tcl
+TOP_FINAL_IN := $(FLOW_HOOKS_IN) $(TOP_BUILD)/eco.odb $(TOP_SDC) $(TILE_LIBS) $(TILE_LEF) build/tile/final.gds \
+                $(FLOW_COMMON_IN) flow/final_layout.tcl flow/final_timing.tcl flow/top/views.tcl \
+                flow/top/clock_figures.tcl flow/top/finish.tcl flow/gds_time.py
 TOP_FINAL    := $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.gds
 
 final-top: eco-top

@@ -2,26 +2,16 @@
 # check_flat_timing.tcl    Flat setup and hold through both levels
 # ----------------------------------------------------------------------------
 
-set level   $::env(FLAT_LEVEL)
-set out     $::env(FLAT_OUT)
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set corners {SS TT FF}
-set vt_used [expr {[info exists ::env(FLOW_VT)] ? $::env(FLOW_VT) : "L"}]
-set vt_read [lsort -unique [concat $vt_used R]]
+set level $::env(FLAT_LEVEL)
+set out   $::env(FLAT_OUT)
 
 if {$level ni {top tile}} { error "check_flat_timing: FLAT_LEVEL must be top or tile" }
 
 # ---------------------------------------------------------------- Libraries
-define_corners {*}$corners
-foreach corner $corners {
-    foreach flavor $vt_read {
-        foreach file [lsort [glob $lib_dir/asap7sc7p5t_{SIMPLE,AO,OA,INVBUF}_${flavor}VT_${corner}_nldm_*.lib.gz]] {
-            if {[string match *250407* $file]} continue
-            read_liberty -corner $corner $file
-        }
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${flavor}VT_${corner}_nldm_220123.lib
-    }
-    if {$level eq "top"} {
+# The flow's own cell libraries, and the SRAMs' typical view at every corner
+source flow/libraries.tcl
+if {$level eq "top"} {
+    foreach corner $corners {
         read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
         read_liberty -corner $corner $lib_dir/fakeram7_256x256.lib
     }

@@ -2,27 +2,16 @@
 # check_skew.tcl    Main clock arrival spread through both levels
 # ----------------------------------------------------------------------------
 
-set level      $::env(SKEW_LEVEL)
-set limit_ps   $::env(SKEW_LIMIT_PS)
-set out        $::env(SKEW_OUT)
-set lib_dir    $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set corners    {SS TT FF}
-set vt_used    [expr {[info exists ::env(FLOW_VT)] ? $::env(FLOW_VT) : "L"}]
-set vt_read    [lsort -unique [concat $vt_used R]]
+set level    $::env(SKEW_LEVEL)
+set limit_ps $::env(SKEW_LIMIT_PS)
+set out      $::env(SKEW_OUT)
 
 if {$level ni {top tile}} { error "check_skew: SKEW_LEVEL must be top or tile" }
 
 # ---------------------------------------------------------------- Libraries
-define_corners {*}$corners
-foreach corner $corners {
-    foreach flavor $vt_read {
-        foreach file [lsort [glob $lib_dir/asap7sc7p5t_{SIMPLE,AO,OA,INVBUF}_${flavor}VT_${corner}_nldm_*.lib.gz]] {
-            if {[string match *250407* $file]} continue
-            read_liberty -corner $corner $file
-        }
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${flavor}VT_${corner}_nldm_220123.lib
-    }
-    if {$level eq "top"} {
+source flow/libraries.tcl
+if {$level eq "top"} {
+    foreach corner $corners {
         read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
         read_liberty -corner $corner $lib_dir/fakeram7_256x256.lib
     }

@@ -4,59 +4,16 @@
 
 set design_db $::env(FLOW_OUT)/route.odb
 source flow/common.tcl
-source flow/checks.tcl
-set out     $::env(FLOW_OUT)
-set reports $out/reports
-file mkdir $reports
 
 set ::clock_tree_built 1
 read_constraints constraints/ffe_tile_func.sdc
 
-# ---------------------------------------------------------------- Fill
-# Plain fillers only, in each flavor that is placed: decaps carry M1 that can
-# break spacing to the routed wires.
-set fillers {}
-foreach flavor $vt_read {
-    lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-# ---------------------------------------------------------------- Checks
-drt::check_drc -output_file $reports/final_drc.rpt
-set report     [open $reports/final_drc.rpt]
-set violations [llength [regexp -all -inline {violation type} [read $report]]]
-close $report
-tool_step wiring_check
-set antennas   [check_antennas -report_file $reports/final_antennas.rpt]
-check_supplies
-puts "final: router violations $violations, wiring faults $faults, antenna violations $antennas"
-if {$violations > 0 || $faults > 0 || $antennas > 0} {
-    error "final: the routed tile is not clean"
-}
-
-# ---------------------------------------------------------------- Layout files
-# These are written before extraction, which would drop the router's patches.
-set physical_only {TAPCELL_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-write_db      $out/final.odb
-write_def     $out/final.def
-write_verilog -remove_cells $physical_only $out/final.v
+# ---------------------------------------------------------------- Fill, checks and layout files
+source flow/final_layout.tcl
 
 # ---------------------------------------------------------------- Timing on extracted wires
-# The mission mode holds the scan controls low. Hold is also read with them
-# free, as in the repairs, which covers the shift paths.
+# The mission mode holds the scan controls low.
 tool_step extract {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules}
-proc slack_line {label corner} {
-    set scene [sta::find_scene $corner]
-    format "%s %s: setup slack %.1f ps, TNS %.1f ps; hold slack %.1f ps, TNS %.1f ps" $label $corner \
-        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-        [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]
-}
-
-set summary {}
 foreach corner {SS TT FF} {
     set name [string tolower $corner]
     report_checks -scenes $corner -path_delay max -group_path_count 20 -fields {slew capacitance fanout} \
@@ -64,20 +21,8 @@ foreach corner {SS TT FF} {
     report_checks -scenes $corner -path_delay min -group_path_count 20 > $reports/final_hold_$name.rpt
     report_clock_skew -scenes $corner -digits 1 > $reports/final_skew_$name.rpt
     report_clock_latency -scenes $corner -digits 1 > $reports/final_latency_$name.rpt
-    lappend summary [slack_line mission $corner]
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_drv.rpt
 
-unset_case_analysis [get_ports {scan_en scan_mode}]
-foreach corner {SS FF} {
-    report_checks -scenes $corner -path_delay min -group_path_count 20 \
-        > $reports/final_hold_scan_[string tolower $corner].rpt
-    lappend summary [slack_line "scan free" $corner]
-}
-
-report_design_area > $reports/final_area.rpt
-lappend summary [exec cat $reports/final_area.rpt]
-set summary_file [open $reports/final_summary.rpt w]
-puts $summary_file [join $summary \n]
-close $summary_file
-puts [join $summary \n]
+# ---------------------------------------------------------------- Summary
+source flow/final_timing.tcl

@@ -5,7 +5,6 @@
 set design_top     ffe_tile
 set design_netlist $::env(FLOW_NETLIST)
 source flow/common.tcl
-set out $::env(FLOW_OUT)
 
 read_sdc constraints/ffe_tile_func.sdc
 

@@ -4,10 +4,6 @@
 
 set design_db $::env(FLOW_OUT)/floorplan.odb
 source flow/common.tcl
-source flow/checks.tcl
-set out     $::env(FLOW_OUT)
-set reports $out/reports
-file mkdir $reports
 
 read_sdc constraints/ffe_tile_func.sdc
 set_routing_layers -signal M2-M6 -clock M4-M6

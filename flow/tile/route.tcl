@@ -4,10 +4,6 @@
 
 set design_db $::env(FLOW_OUT)/cts.odb
 source flow/common.tcl
-source flow/checks.tcl
-set out     $::env(FLOW_OUT)
-set reports $out/reports
-file mkdir $reports
 
 set ::clock_tree_built 1
 read_constraints constraints/ffe_tile_func.sdc

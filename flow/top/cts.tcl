@@ -2,16 +2,11 @@
 # cts.tcl    Top clock tree and timing repair
 # ----------------------------------------------------------------------------
 
-set design_top ffe_top
-set design_db  $::env(FLOW_OUT)/place.odb
+set design_db $::env(FLOW_OUT)/place.odb
 source flow/common.tcl
 source flow/top/views.tcl
-source flow/checks.tcl
 source flow/top/clock_figures.tcl
 source flow/top/edge_padding.tcl
-set out     $::env(FLOW_OUT)
-set reports $out/reports
-file mkdir $reports
 
 # The timer notes that a tile's model cannot show its inputs switching
 # together, which holds for every hardened block and is no fault of the

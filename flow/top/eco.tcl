@@ -12,15 +12,10 @@
 # timing of both levels (tests/check_flat_timing.tcl) -0.45 ps into capture
 # SRAM 2's write data. The SRAMs also have one typical view for every corner.
 
-set design_top ffe_top
-set design_db  $::env(FLOW_OUT)/route.odb
+set design_db $::env(FLOW_OUT)/route.odb
 source flow/common.tcl
 source flow/top/views.tcl
-source flow/checks.tcl
 source flow/top/clock_figures.tcl
-set out     $::env(FLOW_OUT)
-set reports $out/reports
-file mkdir $reports
 
 set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : 8}]
 

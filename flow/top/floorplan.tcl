@@ -2,11 +2,9 @@
 # floorplan.tcl    Top outline, macros, scan flops, grid and pins
 # ----------------------------------------------------------------------------
 
-set design_top ffe_top
-set design_db  $::env(FLOW_OUT)/import.odb
+set design_db $::env(FLOW_OUT)/import.odb
 source flow/common.tcl
 source flow/top/views.tcl
-set out $::env(FLOW_OUT)
 
 read_sdc constraints/ffe_top_func.sdc
 

@@ -2,11 +2,9 @@
 # groute.tcl    Trial global route of the placed top
 # ----------------------------------------------------------------------------
 
-set design_top ffe_top
-set design_db  $::env(FLOW_OUT)/place.odb
+set design_db $::env(FLOW_OUT)/place.odb
 source flow/common.tcl
 source flow/top/views.tcl
-set out $::env(FLOW_OUT)
 
 read_sdc constraints/ffe_top_func.sdc
 

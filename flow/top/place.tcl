@@ -2,11 +2,9 @@
 # place.tcl    Top placement, port buffers, repair and placed timing
 # ----------------------------------------------------------------------------
 
-set design_top ffe_top
-set design_db  $::env(FLOW_OUT)/floorplan.odb
+set design_db $::env(FLOW_OUT)/floorplan.odb
 source flow/common.tcl
 source flow/top/views.tcl
-set out $::env(FLOW_OUT)
 
 read_sdc constraints/ffe_top_func.sdc
 

@@ -2,16 +2,11 @@
 # route.tcl    Top global and detailed routing with repair
 # ----------------------------------------------------------------------------
 
-set design_top ffe_top
-set design_db  $::env(FLOW_OUT)/cts.odb
+set design_db $::env(FLOW_OUT)/cts.odb
 source flow/common.tcl
 source flow/top/views.tcl
-source flow/checks.tcl
-source flow/top/edge_padding.tcl
 source flow/top/clock_figures.tcl
-set out     $::env(FLOW_OUT)
-set reports $out/reports
-file mkdir $reports
+source flow/top/edge_padding.tcl
 
 tool_step messages {}
 set ::clock_tree_built 1
