@@ -13,3 +13,4 @@ set_case_analysis 0 [get_ports scan_mode]
 
 source constraints/ffe_top_ports.sdc
 source constraints/ffe_top_crossings.sdc
+source constraints/ffe_top_resets.sdc

@@ -8,7 +8,7 @@ include flow/gds.mk
 
 TOP_RTL    := $(shell python3 -c 'import json; print(*json.load(open("designs/ffe_top.json"))["files"])')
 TOP_SDC    := constraints/ffe_top_func.sdc constraints/ffe_top_shift.sdc constraints/ffe_top_clocks.sdc \
-              constraints/ffe_top_ports.sdc constraints/ffe_top_crossings.sdc
+              constraints/ffe_top_ports.sdc constraints/ffe_top_crossings.sdc constraints/ffe_top_resets.sdc
 TOP_SYNTH  := build/top/synth
 TOP_BUILD  := build/top
 
