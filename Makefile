@@ -7,18 +7,20 @@ SHELL        := /bin/bash
 
 include flow/tile.mk
 include flow/top.mk
+include flow/handoff.mk
 include tools/eq.mk
 include tests/fourstate/fourstate.mk
 include tests/skew.mk
 include tests/scan/scan.mk
 include tests/checks.mk
+include tests/views.mk
 
 PYTHON       ?= python3
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 
-.PHONY: all test model-test bench bench-tile bench-top early check-floorplan check-floorplan-top ci model signoff signoff-tile signoff-top clean
+.PHONY: all test model-test bench bench-tile bench-top early check-floorplan check-floorplan-top ci model signoff signoff-tile signoff-top checks release clean
 
 # Every layout result: the tile to GDS with its views, and the top to GDS.
 all: final-tile views-tile final-top
@@ -72,6 +74,30 @@ signoff-tile: final-tile
 
 signoff-top: final-top
 	$(SIGNOFF) run signoff/ffe_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/top
+
+# ---------------------------------------------------------------- Own checks of the routed design
+# What sign-off does not judge, on the layouts and views that make builds.
+checks:
+	$(MAKE) check-vt
+	$(MAKE) check-vt VT_DEF=build/top/final.def
+	$(MAKE) scan-tile
+	$(MAKE) scan-top
+	$(MAKE) fourstate
+	$(MAKE) check-skew
+	$(MAKE) check-flat
+	$(MAKE) equiv-top
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-top
+	$(MAKE) check-views
+
+# ---------------------------------------------------------------- Release
+# From a clean checkout with build/ empty: every layout, the hand-off views,
+# the own checks, then both whole sign-offs with the release bars.
+release:
+	$(MAKE) all
+	$(MAKE) handoff
+	$(MAKE) checks
+	$(MAKE) signoff SIGNOFF_ARGS=--release
 
 # ---------------------------------------------------------------- Floorplan and scan targets
 check-floorplan: place-tile

@@ -30,3 +30,8 @@ hold             = { scan_en = 0, scan_mode = 0 }
 ports            = ["scan_in*", "scan_out*"]
 stage            = "layout"
 reason           = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+# Generated view of the tile
+[[rebuilt]]
+committed        = "doc/views/ffe_tile_stub.v"
+built            = "build/handoff/ffe_tile/ffe_tile_stub.v"

@@ -177,3 +177,12 @@ reason           = "the held access is stable while the request toggle is raised
 scheme           = "qualified"
 from             = ["u_bridge.returned_status", "u_bridge.returned_data"]
 reason           = "the response is written with the acknowledge toggle and the ring side takes it only after the synchronized toggle changes"
+
+# Generated views of the top
+[[rebuilt]]
+committed        = "doc/views/ser_pin_order.csv"
+built            = "build/handoff/ffe_top/ser_pin_order.csv"
+
+[[rebuilt]]
+committed        = "doc/views/ffe_top_stub.v"
+built            = "build/handoff/ffe_top/ffe_top_stub.v"
