@@ -38,7 +38,9 @@ doc-views:
 		--out doc/views/ffe_top_stub.v
 
 # ---------------------------------------------------------------- Checks
-# Every check of a level runs, and the target fails after them if any failed.
+# The checks read the views that make handoff built and write none, so they
+# can run beside a sign-off. Every check of a level runs, and the target
+# fails after them if any failed.
 # The timing check runs VIEWS_JOBS sessions side by side, one thread each.
 # $(call views_check,LEVEL,DEF,TIMING_ARGS)
 views_check = \
@@ -57,7 +59,7 @@ views_check = \
 	echo "check-views: ffe_$(1) $$verdict; timing $$(tail -1 $(VIEWS_OUT)/timing_$(1).usage 2>/dev/null)"; \
 	exit $$status
 
-check-views-tile: handoff-stubs
+check-views-tile:
 	$(call views_check,tile,$(VIEWS_TILE_DEF),)
 
 # The reset ports are asynchronous. Inside the block they are bounded to
@@ -66,7 +68,7 @@ check-views-tile: handoff-stubs
 VIEWS_TOP_SKIP := --skip-ports rst_n ring_rst_n \
 	--skip-reason 'asynchronous resets, bounded to the synchronizer first stage inside the block'
 
-check-views-top: handoff-stubs handoff-pin-order
+check-views-top:
 	$(call views_check,top,$(VIEWS_TOP_DEF), \
 		--top-netlist $(VIEWS_TOP)/ffe_top.v --top-spef '$(VIEWS_TOP)/ffe_top_{corner}.spef' $(VIEWS_TOP_SKIP))
 
