@@ -34,8 +34,18 @@ paths, the diagnosis and the fix.
    15    both        GDS, rebuilt    29dabad     +45    0      +8.2    0         0     42,469      r11_rebuild.rst (top)
    16    ffe_tile    sign-off PASS   29dabad     +41    0      +4.9    0         0     1,865       r11_rebuild.rst
    17    ffe_top     sign-off PASS   29dabad     +48    0      +6.1    0         0     42,469      r11_rebuild.rst
+   18    ffe_tile    function        f31018d     .      .      .       .         .     .           r12_release_bars.rst
+   19    ffe_top     function        61ba08d     .      .      .       .         .     .           r12_release_bars.rst
+   20    ffe_top     timing, GDS     38a02fd     +48    0      +6.1    0         .     42,469      r12_release_bars.rst
+   21    ffe_top     equivalence     bf936e4     .      .      .       .         .     .           r12_release_bars.rst
+   22    both        GDS, rebuilt    1fe1e41     +45    0      +8.2    0         0     42,469      r12_release_bars.rst
+   23    ffe_tile    release bars    1fe1e41+    +41    0      +4.9    0         0     1,865       r12_release_bars.rst (record)
+   24    both        record          38a02fd+    +41    0      +4.9    0         0     1,865       r12_release_bars.rst
    ====  ==========  ==============  ==========  =====  =====  ======  ========  ====  ==========  ===========================
 
 \* Run 10 ran on the RTL of commit 896a9ba with the flow of commit eae4ef8
 less its last setup repair on global routes and the rename of the tiles'
 scan output nets, both of which run 10 called for.
+
+\+ Runs 23 and 24 ran with the hand-off configuration of commit 2d92f62
+(its ``[[rebuilt]]`` entries and views) already in the working tree.

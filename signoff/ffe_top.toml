@@ -157,10 +157,17 @@ input_ns         = [0.0, 0.490]
 output_ns        = [0.0, 0.445]
 
 [[timing.port]]
-name             = ["ring_*"]
+name             = ["ring_in_*", "ring_out_*"]
 modes            = ["shift"]
 input_ns         = [0.0, 4.0]
 output_ns        = [0.0, 4.0]
+
+# Reset ports in shift mode, where the bypass carries them to every reset
+# register: the scan inputs' test budget against their own clock
+[[timing.port]]
+name             = ["rst_n", "ring_rst_n"]
+modes            = ["shift"]
+input_pct        = [0.0, 20.0]
 
 # Ring bridge
 [[crossing]]
