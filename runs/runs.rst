@@ -41,6 +41,9 @@ paths, the diagnosis and the fix.
    22    both        GDS, rebuilt    1fe1e41     +45    0      +8.2    0         0     42,469      r12_release_bars.rst
    23    ffe_tile    release bars    1fe1e41+    +41    0      +4.9    0         0     1,865       r12_release_bars.rst (record)
    24    both        record          38a02fd+    +41    0      +4.9    0         0     1,865       r12_release_bars.rst
+   25    ffe_tile    release PASS    87db60f     +41    0      +4.9    0         0     1,865       r13_release.rst
+   25    ffe_top     release PASS    87db60f     +48    0      +6.1    0         0     42,469      r13_release.rst
+   26    both        CI passed       87db60f     .      .      .       .         .     .           r13_release.rst
    ====  ==========  ==============  ==========  =====  =====  ======  ========  ====  ==========  ===========================
 
 \* Run 10 ran on the RTL of commit 896a9ba with the flow of commit eae4ef8
