@@ -16,6 +16,13 @@ codes in the serializer's slot order, nine cycles later. The block
 ``ffe_top`` holds eight hardened ``ffe_tile`` partitions and six SRAMs, and
 is delivered as a hard macro.
 
+Each figure below names the run that made it. Release 1.0 is commit
+87db60f. Its release run (run 25) rebuilt from an empty folder the
+netlists, DEFs and tile views of run 15 byte for byte, so the figures read
+on the layout of run 15 and signed off in runs 16 and 17 hold for the
+release; where run 25 measured a figure again, it gave the same value
+unless this document says otherwise.
+
 The outlines of both levels are given in the following table. The origin of
 each is its lower left corner at (0, 0).
 
@@ -488,29 +495,31 @@ views.
 10 Power
 ========
 
-The block takes 90.7 mW at TT in the ``workload`` run of its testbench
+The block takes 90.0 mW at TT in the ``workload`` run of its testbench
 (4,700 ns, ``clk`` at 888 ps and ``ring_clk`` at 10 ns, functional mode),
-sign-off of run 17 (commit 29dabad). Its parts are given in the following
-table.
+sign-off of the release run (run 25, commit 87db60f). Its parts are given
+in the following table.
 
 .. table:: Power at the workload, TT
 
    ====================  ==========  ================================================================
    Part                  Power (mW)  Basis
    ====================  ==========  ================================================================
-   Eight tiles           45.11       8 x 5.639 mW, each tile counted with its own run (run 16)
+   Eight tiles           44.42       8 x 5.553 mW, each tile counted with its own run (run 25)
    Six SRAMs             24.77       24.0 as the specification counts them (2 mW a pattern SRAM,
                                      6 mW a capture SRAM) and 0.77 of leakage from their Liberty
    Top's own cells       20.80       Clock 4.04, sequential 8.85, combinational 7.91
-   Total                 90.68
+   Total                 89.99
    ====================  ==========  ================================================================
 
-The 69.9 mW of the tiles and SRAMs is an estimate. Each tile counts with
-the power of its own sign-off run (5.639 mW at TT, run 16) rather than with
-its activity in the block. The SRAMs count with the specification's figures
-and their Liberty leakage, although their clocks are off in this workload.
-The switching activity comes from a simulation without cell delays, so
-glitch power is left out.
+The 69.2 mW of the tiles and SRAMs is an estimate. Each tile counts with
+the power of its own sign-off run (5.553 mW at TT, run 25), whose
+``workload`` run copies the activity of tile 0 under the block's workload,
+rather than with its activity in the block. Under the block's own bench at
+``u_tile_0`` the tile took 5.639 mW (run 16), 1.5% more. The SRAMs count
+with the specification's figures and their Liberty leakage, although their
+clocks are off in this workload. The switching activity comes from a
+simulation without cell delays, so glitch power is left out.
 
 11 Views and rebuilding
 =======================
@@ -539,11 +548,13 @@ count is one of the stage's inputs, because the router repeats its result
 exactly only at a fixed count, so a target called at another count builds
 the layout again. ``SIGNOFF_JOBS`` (8 unless set) gives the sign-off's
 cores. One ``make`` runs at a time in one build folder. The tools and
-their versions are named in the README, section 4.
+their versions are named in the README, section 6.
 
 Two builds from an empty folder at 8 threads gave the same netlists, DEFs,
 tile abstract and tile Liberty byte for byte (run 15, commit 29dabad). The
-tile's GDS carries the time of writing, so a rebuild equals it in layout
-but not byte for byte. The top took about 15 minutes of wall time, of which
-detailed routing was 10.5. The tile's whole sign-off took 19 minutes at 6
-jobs (run 16), and the top's 2 hours 16 minutes at 11 jobs (run 17).
+GDS of each level is written with its dates set to zero, so that a rebuild
+equals it byte for byte too (run 22). The release run (run 25, commit
+87db60f) built both levels again from an empty folder, with the netlists,
+DEFs and tile views of run 15 byte for byte, in 15 minutes of wall time,
+then wrote every hand-off view in 2 minutes. The tile's whole sign-off took 6 minutes at 11 jobs and
+the top's 2 hours 12 minutes (run 25).
