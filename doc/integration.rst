@@ -207,15 +207,17 @@ measured drops are given in the following table, at a supply of 0.7 V.
    ============  =====  ==========================  ================================  =============
    Level         Share  VDD                         VSS                               Run
    ============  =====  ==========================  ================================  =============
-   ``ffe_tile``  0.4%   0.109% (0.76 mV)            0.110% (0.77 mV)                  16 (29dabad)
-   ``ffe_top``   1.6%   0.782% (5.47 mV), at a      0.918% (6.43 mV), at capture      17 (29dabad)
+   ``ffe_tile``  0.4%   0.108% (0.76 mV)            0.110% (0.77 mV)                  25 (87db60f)
+   ``ffe_top``   1.6%   0.771% (5.39 mV), at a      0.918% (6.42 mV), at capture      25 (87db60f)
                         tile (``u_tile_4``)         SRAM 0
    ============  =====  ==========================  ================================  =============
 
 The worst figures of the two levels add up to 1.03% on VSS, against 2%. A
 pad plan other than the grid above changes the top's figure, which must
 then be computed again. The drop around the SRAMs rests on their stated
-power (section 10) and is an estimate.
+power (section 10) and is an estimate. The release run read the top's VDD
+drop 0.011 points under run 17's 0.782%, since each tile now draws the
+power of its own bench's workload (section 10).
 
 4 Routing over the block
 ========================
