@@ -201,6 +201,10 @@ last lines::
 The early sign-off of the synthesized top passed ``sdc`` (21 of 21 items)
 with the reset ports' shift budget that run 24 had found missing.
 
+The same check in a fresh clone of commit dd0bf7f, which adds only the
+release's records, integration notes and README to 87db60f, also gave
+11 passed, 0 failed.
+
 Not checked or left open
 ========================
 
