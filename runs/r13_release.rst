@@ -2,9 +2,9 @@
 .. r13_release.rst    Release 1.0: the release run and CI
 .. ---------------------------------------------------------------------------
 
-=========================================
-Runs 25 and 26: release 1.0 and its CI
-=========================================
+=================================================
+Runs 25 to 27: release 1.0, its CI and its record
+=================================================
 
 Release 1.0 is commit 87db60f. Run 25 built and signed it off from a clean
 clone with an empty build folder; run 26 ran CI on a second clean clone of
@@ -205,6 +205,21 @@ The same check in a fresh clone of commit dd0bf7f, which adds only the
 release's records, integration notes and README to 87db60f, also gave
 11 passed, 0 failed.
 
+Run 27: the top's power recorded
+================================
+
+``signoff run signoff/ffe_top.toml --only power --record -j 8`` in the
+release clone, on the layout of run 25 and the tile's sign-off of run 25,
+11 minutes::
+
+    PASS  power        4 of 4 items passed, 688 s
+            note: each ffe_tile counts with the 5.553 mW of its own run
+    N/A   record       1 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PARTIAL ffe_top (not signed off): 1 passed; not applicable: record; not run: ...
+
+It changed one line of ``runs/signoff.csv``, the top's ``power_mw`` from
+90.6843 to 89.9946. The release commit keeps the earlier figure.
+
 Not checked or left open
 ========================
 
@@ -213,8 +228,8 @@ What this run did not check, or left open:
 - ``make release`` runs the own checks before the sign-offs; here they ran
   beside them, on the same built files, and nothing was rebuilt while they
   ran.
-- ``runs/signoff.csv`` keeps the top's power at 90.68 mW; the release run's
-  89.99 mW is within the record's 2%, and no ``--record`` run followed.
+- The release run met the top's recorded power of 90.68 mW within the
+  record's 2%; run 27 recorded the measured 89.99 mW afterwards (below).
 - Sign-off's ``rtl`` check still rests 16 of 27,790 compare points of the
   top on 20,000 random cycles; ``make equiv-top`` proves them (run 21 and
   again here).

@@ -44,6 +44,7 @@ paths, the diagnosis and the fix.
    25    ffe_tile    release PASS    87db60f     +41    0      +4.9    0         0     1,865       r13_release.rst
    25    ffe_top     release PASS    87db60f     +48    0      +6.1    0         0     42,469      r13_release.rst
    26    both        CI passed       87db60f     .      .      .       .         .     .           r13_release.rst
+   27    ffe_top     record (power)  87db60f     .      .      .       .         .     .           r13_release.rst
    ====  ==========  ==============  ==========  =====  =====  ======  ========  ====  ==========  ===========================
 
 \* Run 10 ran on the RTL of commit 896a9ba with the flow of commit eae4ef8

@@ -23,7 +23,7 @@ ffe_top,exceptions,14
 ffe_top,hold_slack_ns,0.006101
 ffe_top,max_delays_ns,10.888
 ffe_top,period_ns,0.888
-ffe_top,power_mw,90.6843
+ffe_top,power_mw,89.9946
 ffe_top,setup_slack_ns,0.047738
 ffe_top,synth_cells,22280
 ffe_top,timed_endpoints,42206
