@@ -69,10 +69,12 @@ signoff:
 	$(MAKE) signoff-tile
 	$(MAKE) signoff-top
 
-signoff-tile: final-tile
+# Each level's run first builds every file that its configuration reads: the
+# layouts, the tile's views and the generated views of [[rebuilt]].
+signoff-tile: final-tile handoff-stubs
 	$(SIGNOFF) run signoff/ffe_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/tile
 
-signoff-top: final-top
+signoff-top: final-top final-tile views-tile handoff-pin-order handoff-stubs
 	$(SIGNOFF) run signoff/ffe_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/top
 
 # ---------------------------------------------------------------- Own checks of the routed design

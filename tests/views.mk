@@ -20,7 +20,7 @@ VIEWS_TOP      := $(VIEWS_HANDOFF)/ffe_top
 
 # ---------------------------------------------------------------- Generated views
 # These read the routed top and the RTL and start no layout stage.
-handoff-pin-order:
+handoff-pin-order: final-top
 	$(PYTHON) flow/handoff/pin_order.py --def $(VIEWS_TOP_DEF) --out $(VIEWS_TOP)/ser_pin_order.csv
 
 handoff-stubs:
