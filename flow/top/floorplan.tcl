@@ -32,34 +32,31 @@ set tile_step_x [lcm [lcm $site_width [[$tech findLayer M3] getPitch]] [[$tech f
 # grid). The south row is mirrored, so the row channel carries only the DAC
 # codes of both rows on their way to M7 over the south row.
 #
-# The height is set by the west stack of two capture SRAMs and a pattern
-# SRAM with a window of 20 um for the west pins. Where that stack is taller
-# than the array and bands of 35 um north and 45 um south, the north and
-# south bands share the difference in the ratio 35 to 45. The die is exactly
-# twice as wide as it is high, and the array stands in its middle, so the
-# width beyond the array goes to the west and east bands alike.
+# The height is the array with its north and south bands, each a whole
+# number of rows, and the die is exactly twice as wide as it is high, with
+# the array in its middle, so the width beyond the array goes to the west
+# and east bands alike. The bands' heights are derived from their wiring in
+# the specification (section 11); TOP_BANDS ("north south", in um) sets
+# them for a floorplan study.
 set tile_master    [$db findMaster ffe_tile]
 set tile_width     [$tile_master getWidth]
 set tile_height    [$tile_master getHeight]
 set capture_height [[$db findMaster fakeram7_256x256] getHeight]
 set pattern_height [[$db findMaster fakeram_256x64] getHeight]
 
+set bands         {46.17 45.09}
+if {[info exists ::env(TOP_BANDS)] && $::env(TOP_BANDS) ne ""} { set bands $::env(TOP_BANDS) }
 set margin        [um 0.54]
 set channel       [um 10]
 set row_channel   [um 12]
 set sram_gap      [um 2.16]
 set pin_window    [um 20]
-set north_band    [um 35]
-set south_band    [um 45]
+set north_band    [expr {(([um [lindex $bands 0]] + $row_height - 1) / $row_height) * $row_height}]
+set south_band    [expr {(([um [lindex $bands 1]] + $row_height - 1) / $row_height) * $row_height}]
 set column_pitch  [snap [expr {$tile_width + $channel}] $tile_step_x]
 set row_pitch     [expr {$tile_height + ($row_channel / $row_height) * $row_height}]
 set array_width   [expr {3 * $column_pitch + $tile_width}]
 set array_height  [expr {$row_pitch + $tile_height}]
-
-set west_stack    [expr {2 * $capture_height + $pattern_height + $sram_gap + $pin_window}]
-set short         [expr {max(0, $west_stack - ($north_band + $array_height + $south_band))}]
-set north_band    [expr {(($north_band + $short * 35 / 80 + $row_height - 1) / $row_height) * $row_height}]
-set south_band    [expr {(($south_band + $short * 45 / 80 + $row_height - 1) / $row_height) * $row_height}]
 
 set core_x0       $margin
 set core_y0       $margin
@@ -72,6 +69,10 @@ set core_x1       [expr {$die_width - $margin}]
 set array_x0      [snap [expr {($die_width - $array_width) / 2}] $tile_step_x]
 set array_x1      [expr {$array_x0 + $array_width}]
 if {($core_x1 - $core_x0) % $site_width != 0} { error "floorplan: core width is not a whole number of sites" }
+
+# The west edge holds two capture SRAMs and the pin window above them.
+set west_stack    [expr {2 * $capture_height + $sram_gap + $pin_window}]
+if {$west_stack > $core_y1 - $core_y0} { error "floorplan: the west stack ([ord::dbu_to_microns $west_stack] um) is taller than the core" }
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [lmap v [list 0 0 $die_width $die_height] {ord::dbu_to_microns $v}] \

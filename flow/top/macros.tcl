@@ -65,12 +65,18 @@ if {$off_track} { error "macros: $off_track tile pins are off the tracks" }
 puts "macros: every tile pin is on a track"
 
 # ---------------------------------------------------------------- SRAMs
-# The SRAM pins all lie on the cell's west edge on M4. The west stack is
-# mirrored (MY) so that its pins face east, the east stack is not. Each stack
-# stands flush with the core edge, capture SRAMs near the south band and
-# pattern SRAMs near the north band. The gap between capture SRAM 1 and
-# pattern SRAM 0 holds the west pins. SRAMs sit on the M4 track pitch so
-# that their pins meet the tracks.
+# The SRAM pins all lie on the cell's west edge on M4. The west SRAMs are
+# mirrored (MY) so that their pins face east, the east ones are not. No stack
+# is taller than the array and its bands. Capture SRAMs 0 and 1 stand flush
+# with the west edge from the south, and the west pins lie in the window
+# above them. Pattern SRAM 0 stands in the north-west corner of the west
+# band, beside the north band, its pins 10 um from the array. Capture SRAM 2
+# stands in the south-east corner, by the codes of the east third of the
+# slots, and pattern SRAMs 2 and 1 below the north-east corner, flush with
+# the east edge. With all three pattern SRAMs in the west, their read data
+# crowded the west half of the north band more than their write data had
+# crowded all of it (run 31). SRAMs sit on the M4 track pitch so that their
+# pins meet the tracks.
 set captures [instances_of fakeram7_256x256]
 set patterns [instances_of fakeram_256x64]
 if {[llength $captures] != 3 || [llength $patterns] != 3} { error "macros: [llength $captures] capture and [llength $patterns] pattern SRAMs" }
@@ -93,9 +99,10 @@ place_fixed $capture_0 $core_x0 $y MY
 set y [ceil_to [expr {$y + [height_of $capture_0] + $sram_gap}] $m4_pitch]
 place_fixed $capture_1 $core_x0 $y MY
 set west_pins_y0 [expr {$y + [height_of $capture_1]}]
+set west_pins_y1 $core_y1
+set x [floor_to [expr {$array_x0 - $channel - [width_of $pattern_0]}] $site_width]
 set y [floor_to [expr {$core_y1 - [height_of $pattern_0]}] $m4_pitch]
-place_fixed $pattern_0 $core_x0 $y MY
-set west_pins_y1 $y
+place_fixed $pattern_0 $x $y MY
 
 set x_east [floor_to [expr {$core_x1 - [width_of $capture_2]}] $site_width]
 place_fixed $capture_2 $x_east [ceil_to $core_y0 $m4_pitch] R0

@@ -4,43 +4,7 @@
 
 set die [$block getDieArea]
 
-# ---------------------------------------------------------------- Free tracks
-# Tracks of a layer between two coordinates that are clear of its supply
-# straps and of the routing blockages by the layer's spacing.
-proc free_tracks {layer_name low high} {
-    set block [ord::get_db_block]
-    set layer [[[ord::get_db] getTech] findLayer $layer_name]
-    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
-    set reach [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
-    set boxes {}
-    foreach net [$block getNets] {
-        if {![$net isSpecial]} continue
-        foreach swire [$net getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box getTechLayer] eq $layer} { lappend boxes $box }
-            }
-        }
-    }
-    foreach obstruction [$block getObstructions] {
-        set box [$obstruction getBBox]
-        if {[$box getTechLayer] eq $layer} { lappend boxes $box }
-    }
-    set spans [lmap box $boxes {
-        if {$vertical} { list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}] } \
-        else           { list [expr {[$box yMin] - $reach}] [expr {[$box yMax] + $reach}] }
-    }]
-    set grid [$block findTrackGrid $layer]
-    set free {}
-    foreach track [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}] {
-        if {$track < $low || $track > $high} continue
-        set clear 1
-        foreach span $spans {
-            if {$track > [lindex $span 0] && $track < [lindex $span 1]} { set clear 0; break }
-        }
-        if {$clear} { lappend free $track }
-    }
-    return $free
-}
+source flow/top/tracks.tcl
 
 # Pins in the order given, spread evenly between two coordinates. Each pin
 # takes the free track at or past its share that comes first on any of the
@@ -126,8 +90,8 @@ set pcs_pins [bus_bits pcs_data 192]
 place_edge [linsert $pcs_pins 96 pcs_frame] {M5} $array_x0 $array_x1 north
 
 # ---------------------------------------------------------------- West: training, ring, scan
-# The west pins stand in the gap between capture SRAM 1 and pattern SRAM 0,
-# from south to north: scan, main reset, ring and training.
+# The west pins stand in the window above capture SRAM 1, from south to
+# north: scan, main reset, ring and training.
 set west_low  [expr {$west_pins_y0 + $halo}]
 set west_high [expr {$west_pins_y1 - $halo}]
 foreach layer {M4 M6} { set free_on($layer) [free_tracks $layer $west_low $west_high] }
