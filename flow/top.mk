@@ -10,7 +10,12 @@ TOP_RTL    := $(shell python3 -c 'import json; print(*json.load(open("designs/ff
 TOP_SDC    := constraints/ffe_top_func.sdc constraints/ffe_top_shift.sdc constraints/ffe_top_clocks.sdc \
               constraints/ffe_top_ports.sdc constraints/ffe_top_crossings.sdc constraints/ffe_top_resets.sdc
 TOP_SYNTH  := build/top/synth
-TOP_BUILD  := build/top
+TOP_BUILD  ?= build/top
+# A floorplan study sets the bands' heights ("north south", in um) and its
+# own TOP_BUILD, and the share of the row channel that the transpose takes
+# (TOP_TRANSPOSE_SHARE); empty keeps the scripts' own.
+TOP_BANDS  ?=
+TOP_TRANSPOSE_SHARE ?=
 
 # The tile enters as its abstract and its timing views.
 TILE_VIEWS ?= build/tile/views
@@ -18,7 +23,7 @@ TILE_LEF   := $(TILE_VIEWS)/ffe_tile.lef
 TILE_LIBS  := $(TILE_VIEWS)/ffe_tile_SS.lib $(TILE_VIEWS)/ffe_tile_TT.lib $(TILE_VIEWS)/ffe_tile_FF.lib
 export TILE_VIEWS
 
-.PHONY: synth-top floorplan-top place-top groute-top cts-top route-top eco-top final-top picture-top picture-place-top
+.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top eco-top final-top picture-top picture-place-top
 
 # ---------------------------------------------------------------- Synthesis
 synth-top:
@@ -31,34 +36,24 @@ synth-top:
 # The netlist is first linked to the abstracts, then floorplanned.
 TOP_FLOORPLAN_IN := $(FLOW_HOOKS_IN) $(TOP_SYNTH)/ffe_top.v $(TOP_SDC) $(TILE_LEF) $(TILE_LIBS) \
                     $(FLOW_COMMON_IN) flow/scan_swap.tcl flow/top/import.tcl flow/top/views.tcl \
-                    flow/top/floorplan.tcl flow/top/macros.tcl flow/top/pdn.tcl flow/top/pins.tcl
+                    flow/top/floorplan.tcl flow/top/macros.tcl flow/top/pdn.tcl flow/top/pins.tcl flow/top/tracks.tcl
 
 floorplan-top: synth-top
 	$(call stage,$(TOP_BUILD)/floorplan,$(TOP_FLOORPLAN_IN), \
 		$(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/floorplan.def, \
 		$(call layout,flow/top/import.tcl,$(TOP_BUILD),$(TOP_BUILD)/import.log,$(TOP_SYNTH)/ffe_top.v) && \
-		$(call layout,flow/top/floorplan.tcl,$(TOP_BUILD),$(TOP_BUILD)/floorplan.log,$(TOP_SYNTH)/ffe_top.v))
+		TOP_BANDS='$(TOP_BANDS)' $(call layout,flow/top/floorplan.tcl,$(TOP_BUILD),$(TOP_BUILD)/floorplan.log,$(TOP_SYNTH)/ffe_top.v))
 
 # ---------------------------------------------------------------- Placement
 TOP_PLACE_IN := $(FLOW_HOOKS_IN) $(TOP_BUILD)/floorplan.odb $(TOP_SDC) $(TILE_LIBS) \
                 $(FLOW_COMMON_IN) flow/top/views.tcl flow/top/place.tcl flow/top/port_registers.tcl \
-                flow/top/feed_registers.tcl flow/top/bands.tcl flow/top/scan_stitch.tcl flow/scan_procs.tcl
+                flow/top/feed_registers.tcl flow/top/tracks.tcl flow/top/transpose.tcl flow/top/bands.tcl \
+                flow/top/scan_stitch.tcl flow/scan_procs.tcl
 
 place-top: floorplan-top
 	$(call stage,$(TOP_BUILD)/place,$(TOP_PLACE_IN), \
 		$(TOP_BUILD)/place.odb $(TOP_BUILD)/place.def, \
-		$(call layout,flow/top/place.tcl,$(TOP_BUILD),$(TOP_BUILD)/place.log,$(TOP_SYNTH)/ffe_top.v))
-
-# ---------------------------------------------------------------- Trial global route
-# The floorplan is judged here: the stage fails on any overflow, after it
-# has saved the routed database and the congestion reports.
-TOP_GROUTE_IN := $(FLOW_HOOKS_IN) $(TOP_BUILD)/place.odb $(TOP_SDC) $(TILE_LIBS) \
-                 $(FLOW_COMMON_IN) flow/top/views.tcl flow/top/groute.tcl
-
-groute-top: place-top
-	$(call stage,$(TOP_BUILD)/groute,$(TOP_GROUTE_IN), \
-		$(TOP_BUILD)/groute.odb $(TOP_BUILD)/groute_overflow.rpt, \
-		$(call layout,flow/top/groute.tcl,$(TOP_BUILD),$(TOP_BUILD)/groute.log,$(TOP_SYNTH)/ffe_top.v))
+		TOP_TRANSPOSE_SHARE='$(TOP_TRANSPOSE_SHARE)' $(call layout,flow/top/place.tcl,$(TOP_BUILD),$(TOP_BUILD)/place.log,$(TOP_SYNTH)/ffe_top.v))
 
 # ---------------------------------------------------------------- Clock tree
 TOP_CTS_IN := $(FLOW_HOOKS_IN) $(TOP_BUILD)/place.odb $(TOP_SDC) $(TILE_LIBS) $(FLOW_COMMON_IN) \
@@ -69,11 +64,24 @@ cts-top: place-top
 		$(TOP_BUILD)/cts.odb $(TOP_BUILD)/cts.def, \
 		$(call layout,flow/top/cts.tcl,$(TOP_BUILD),$(TOP_BUILD)/cts.log,$(TOP_SYNTH)/ffe_top.v))
 
-# ---------------------------------------------------------------- Routing
-TOP_ROUTE_IN := $(FLOW_HOOKS_IN) $(TOP_BUILD)/cts.odb $(TOP_SDC) $(TILE_LIBS) $(FLOW_COMMON_IN) \
+# ---------------------------------------------------------------- Global route
+# The floorplan is judged here: the stage repairs timing on global routes
+# and fails on any overflow, after it has saved the routed database and the
+# congestion, band and timing reports.
+TOP_GROUTE_IN := $(FLOW_HOOKS_IN) $(TOP_BUILD)/cts.odb $(TOP_SDC) $(TILE_LIBS) $(FLOW_COMMON_IN) \
+                 flow/top/views.tcl flow/top/clock_figures.tcl flow/top/edge_padding.tcl flow/top/groute.tcl \
+                 flow/top/bands.tcl flow/top/band_tracks.tcl flow/top/tracks.tcl
+
+groute-top: cts-top
+	$(call stage,$(TOP_BUILD)/groute,$(TOP_GROUTE_IN), \
+		$(TOP_BUILD)/groute.odb, \
+		$(call layout,flow/top/groute.tcl,$(TOP_BUILD),$(TOP_BUILD)/groute.log,$(TOP_SYNTH)/ffe_top.v))
+
+# ---------------------------------------------------------------- Detailed routing
+TOP_ROUTE_IN := $(FLOW_HOOKS_IN) $(TOP_BUILD)/groute.odb $(TOP_SDC) $(TILE_LIBS) $(FLOW_COMMON_IN) \
                 flow/top/views.tcl flow/top/clock_figures.tcl flow/top/edge_padding.tcl flow/top/route.tcl
 
-route-top: cts-top
+route-top: groute-top
 	$(call stage,$(TOP_BUILD)/route,$(TOP_ROUTE_IN), \
 		$(TOP_BUILD)/route.odb, \
 		$(call layout,flow/top/route.tcl,$(TOP_BUILD),$(TOP_BUILD)/route.log,$(TOP_SYNTH)/ffe_top.v))

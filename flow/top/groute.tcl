@@ -1,29 +1,77 @@
 # ----------------------------------------------------------------------------
-# groute.tcl    Trial global route of the placed top
+# groute.tcl    Top global route with repair, judged for the floorplan
 # ----------------------------------------------------------------------------
 
-set design_db $::env(FLOW_OUT)/place.odb
+set design_db $::env(FLOW_OUT)/cts.odb
 source flow/common.tcl
 source flow/top/views.tcl
+source flow/top/clock_figures.tcl
+source flow/top/edge_padding.tcl
+source flow/top/band_tracks.tcl
 
-read_sdc constraints/ffe_top_func.sdc
+tool_step messages {}
+set ::clock_tree_built 1
+read_constraints constraints/ffe_top_func.sdc
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_wire_rc -clock -layer M5
+tool_step route_setup {}
 
 # ---------------------------------------------------------------- Global route
-# The route is kept with its overflow so that it can be timed and looked at;
-# the stage fails at the end if any gcell edge is short of tracks. The
-# router writes its congestion report only where some edge is.
-set congestion $out/groute_congestion.rpt
-file delete -force $congestion
+# M7 is the only signal layer over the tiles, and a third of its tracks lie
+# under the chip's blockages from the floorplan. M2 to M6 are derated by a
+# quarter, as in the tile's global route, and the floorplan is judged by the
+# overflow against that derated capacity. Each route keeps its overflow, so
+# that the stage can report and time it; the stage fails at the end on any
+# gcell edge that is short of its full, underated tracks, as estimated from
+# the congestion report. The detailed router's violation count is the
+# measure of record.
+set band_derate 0.25
 set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M6 $band_derate
+global_route -congestion_report_file $reports/route_congestion.rpt -allow_congestion -verbose
+
+# ---------------------------------------------------------------- Repair on global routes
+# The repaired design is routed again in full. An incremental route kept the
+# first route's crowding round the new buffers along the tile edges, and the
+# detailed router then started from 150,000 violations, against 24,000 after
+# a full route.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin -1
+pad_tile_edges
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $reports/route_congestion_repair.rpt -allow_congestion -verbose
+
+# ---------------------------------------------------------------- Setup on the final global routes
+# Hold cells and the edge padding follow the first setup repair. With the
+# scan chains stitched, that repair was also taken back where it cost hold on
+# a chain's next flop, and on the new routes the coefficient broadcast into
+# the tiles read up to 159 ps late (run 10, while hold stood at +5.6 ps).
+# Setup is repaired once more on these routes, and the design is routed
+# again in full.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5
+detailed_placement
+check_placement -verbose
+set congestion $reports/route_congestion_final.rpt
+file delete -force $congestion
 global_route -congestion_report_file $congestion -allow_congestion -verbose
 
-# ---------------------------------------------------------------- Timing
+# ---------------------------------------------------------------- Figures
+# Setup at SS with the scan flops, clock gates, derates and uncertainty of
+# the functional constraints, on the repaired global routes.
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_checks -path_delay max -scenes SS -group_path_count 10 -format end
-report_checks -path_delay max -scenes SS -fields {slew cap fanout} -digits 1
-
+report_worst_slack -max > $reports/groute_setup.rpt
+report_worst_slack -min > $reports/groute_hold.rpt
+report_tns -max -digits 1 > $reports/groute_tns.rpt
+report_checks -path_delay max -scenes SS -group_path_count 20 -format end > $reports/groute_ends_ss.rpt
+report_checks -path_delay max -scenes SS -fields {slew cap fanout} -digits 1 > $reports/groute_setup_ss.rpt
+puts "global route: [exec cat $reports/groute_setup.rpt], [exec cat $reports/groute_tns.rpt], [exec cat $reports/groute_hold.rpt]"
+clock_figures $reports/groute_clock.rpt
+source flow/top/bands.tcl
+band_tracks $reports/band_tracks.rpt $band_derate
 write_db $out/groute.odb
 
 # ---------------------------------------------------------------- Overflow by region
@@ -69,11 +117,18 @@ set map_columns [expr {([$die xMax] + $cell_size - 1) / $cell_size}]
 set map_rows    [expr {([$die yMax] + $cell_size - 1) / $cell_size}]
 
 set total 0
+set full_overflow 0
 if {[file exists $congestion]} {
     set channel [open $congestion]
     while {[gets $channel line] >= 0} {
         if {[regexp {violation type: (\w)} $line -> direction]} continue
-        if {[regexp {congestion:(\d+)} $line -> amount]} continue
+        if {[regexp {capacity:(\d+) usage:(\d+) congestion:(\d+)} $line -> capacity usage amount]} {
+            # The capacity given is the derated one, summed over the layers
+            # after each was rounded down, so the full capacity is taken as
+            # at least the derated one over (1 - derate), rounded up.
+            incr full_overflow [expr {max(0, $usage - int(ceil($capacity / (1 - $band_derate))))}]
+            continue
+        }
         if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} continue
         set x [expr {round(($x0 + $x1) / 2 * [$block getDbUnitsPerMicron])}]
         set y [expr {round(($y0 + $y1) / 2 * [$block getDbUnitsPerMicron])}]
@@ -84,8 +139,8 @@ if {[file exists $congestion]} {
     close $channel
 }
 
-set report [open $out/groute_overflow.rpt w]
-puts $report "Overflow of the trial global route, in tracks: $total"
+set report [open $reports/groute_overflow.rpt w]
+puts $report "Overflow of the repaired global route, in tracks: $total against the derated capacity, $full_overflow against the full one"
 puts $report ""
 puts $report [format "%-16s %10s %10s" region horizontal vertical]
 foreach region $regions {
@@ -108,7 +163,7 @@ for {set row [expr {$map_rows - 1}]} {$row >= 0} {incr row -1} {
     puts $report "|$line|"
 }
 close $report
-puts [read [set channel [open $out/groute_overflow.rpt]]]
+puts [read [set channel [open $reports/groute_overflow.rpt]]]
 close $channel
 
-if {$total > 0} { error "groute: overflow of $total tracks" }
+if {$full_overflow > 0} { error "groute: overflow of $full_overflow tracks against the full capacity" }
