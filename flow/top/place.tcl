@@ -11,6 +11,8 @@ read_sdc constraints/ffe_top_func.sdc
 # ---------------------------------------------------------------- Port and feed registers
 source flow/top/port_registers.tcl
 source flow/top/feed_registers.tcl
+source flow/top/tracks.tcl
+source flow/top/transpose.tcl
 
 # ---------------------------------------------------------------- Global placement
 # The tiles, the SRAMs, the port registers and the tile feed registers stay
