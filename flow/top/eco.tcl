@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------------
 # eco.tcl    Hold ECO on the routed top
 # ----------------------------------------------------------------------------
-# The routed top is read back and every hold end, at every corner and with
-# the scan controls free, is brought to ECO_HOLD_MARGIN_PS on wires
-# extracted exactly; setup is kept. The cells that the ECO adds are placed
+# The routed top is read back and every hold end, at every corner, with the
+# scan controls free and then in the mission mode, is brought to
+# ECO_HOLD_MARGIN_PS on wires extracted exactly; setup is kept. The cells that the ECO adds are placed
 # and routed in the routed database, which the finish stage then takes.
 #
 # Why a wider margin than the route stage's 2 ps: three extractions read the
@@ -51,9 +51,20 @@ set before [hold_reading before $reports]
 set count_before [llength [[ord::get_db_block] getInsts]]
 
 # ---------------------------------------------------------------- Repair
+# First with the scan controls free, which covers the shift paths, then with
+# the mission mode's case analysis: on the release 1.1 outline the mission
+# mode read 3.3 ps at FF after the first repair alone, against 8.1 ps with
+# the controls free (run 36), into training registers behind their clock
+# gates. Hold cells only add delay, so the second repair takes nothing from
+# the first.
 set routed_setup_margin 0
 set routed_hold_margin  $eco_hold_margin
 tool_step routed_repair
+read_constraints constraints/ffe_top_func.sdc
+tool_step routed_repair
+tool_step extract {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules}
+set mission [hold_reading mission $reports]
+unset_case_analysis [get_ports {scan_en scan_mode}]
 
 # ---------------------------------------------------------------- After
 tool_step extract {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules}
@@ -61,6 +72,7 @@ set after [hold_reading after $reports]
 set summary [open $reports/eco_summary.rpt w]
 puts $summary "hold margin $eco_hold_margin ps"
 puts $summary $before
+puts $summary $mission
 puts $summary $after
 puts $summary "cells added [expr {[llength [[ord::get_db_block] getInsts]] - $count_before}]"
 close $summary
