@@ -91,6 +91,7 @@ checks:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-top
 	$(MAKE) check-views
+	$(MAKE) check-pad-grid
 
 # ---------------------------------------------------------------- Release
 # From a clean checkout with build/ empty: every layout, the hand-off views,
@@ -109,6 +110,16 @@ check-floorplan: place-tile
 check-floorplan-top: place-top
 	$(PYTHON) tests/check_floorplan.py --level top --def build/top/place.def \
 		--script flow/top/floorplan.tcl --tile-lef $(TILE_LEF)
+
+# ---------------------------------------------------------------- Supply pads of the IR figure
+# The [power] sources of signoff/ffe_top.toml are generated from the top's
+# outline and M9 straps; the check fails if the committed ones differ.
+.PHONY: pad-grid check-pad-grid
+pad-grid: floorplan-top
+	$(PYTHON) flow/top/pad_grid.py build/top/floorplan.def signoff/ffe_top.toml
+
+check-pad-grid: floorplan-top
+	$(PYTHON) flow/top/pad_grid.py build/top/floorplan.def signoff/ffe_top.toml --check
 
 # ---------------------------------------------------------------- Continuous integration
 ci:
