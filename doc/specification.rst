@@ -335,9 +335,15 @@ commit pins lie on the north edge and its DAC codes on the south edge, in
 order from west to east.
 
 The top is a 2:1 rectangle routed on M1 to M7, with M8 and M9 for supplies.
-Its height is set by the west stack of two capture SRAMs, pattern SRAM 0 and
-the west pin window (232 um), and its width is twice that. The figures below
-are derived in the floorplan script from the tile's abstract.
+Its height is the tile array with its north and south bands, each a whole
+number of rows, and its width is twice that, with the array in the middle.
+No SRAM stack is taller than that: capture SRAMs 0 and 1 stand flush with
+the west edge from the south, with the west pin window above them; pattern
+SRAM 0 stands in the north-west corner of the west band with its pins 10 um
+from the array; capture SRAM 2 stands in the south-east corner and pattern
+SRAMs 2 and 1 below the north-east corner. The west and east bands are
+about 89 um wide around these columns. The figures below are derived in the
+floorplan script from the tile's abstract and the bands' heights.
 
 .. table:: Top floorplan
 
@@ -347,16 +353,56 @@ are derived in the floorplan script from the tile's abstract.
    Tile array    260 x 127    Four columns of two tiles, channels of 10 um between columns and 12 um
                               between rows; column c holds tile 2c (north, R0) and tile 2c+1 (south,
                               mirrored about the x axis)
-   North band    260 x 46     PCS input flops in symbol order at the edge, feeder under them, north
+   North band    260 x 46.2   PCS input flops in symbol order at the edge, feeder under them, north
                               coefficient broadcast at the centre
-   South band    260 x 59     South copy of the feeder's select, look-ahead and tail registers and of
+   South band    260 x 45.1   South copy of the feeder's select, look-ahead and tail registers and of
                               the broadcast, transpose, ``ser_data`` flops in slot order at the edge,
                               capture encoders, clock entry
-   West band     about 104    Training, ring node, bridge, registers, scan ports; capture SRAMs 0 and 1
+   Row channel   260 x 11.9   The DAC codes of both rows, and the east-west run of part of the
+                              transpose through buffers at the slots' x
+   West band     about 89     Training, ring node, bridge, registers, scan ports; capture SRAMs 0 and 1
                               and pattern SRAM 0, pins facing east
-   East band     about 104    Capture SRAM 2 and pattern SRAMs 1 and 2, pins facing west
-   Die           467 x 234
+   East band     about 89     Capture SRAM 2 and pattern SRAMs 1 and 2, pins facing west
+   Die           438.5 x      96,132 um2
+                 219.2
    ============  ===========  ==========================================================================
+
+A band's placed utilization is the area of the top's own standard cells
+whose middle lies in the band over the band's row area, which leaves out the
+SRAMs and their 1.08 um halos, read after placement. A band's horizontal
+track usage is the number of wires that cross the busiest upright cut of
+the band on the repaired global route, on M2, M4 and M6, over the tracks of
+those layers at the cut that are clear of supply straps, blockages and
+macros.
+
+The bands' heights follow from their east-west wires. M2, M4 and M6 give
+about 55.9 horizontal tracks a micrometre in a band, and the global route
+derates them by a quarter, as in the tile, to 41.9. Every cut of the north
+band carries the north broadcast (640 bits and its repeaters, 626 to 735
+wires), the pending set, the PCS registers' and the feeder's wires and the
+pattern data, 1,520 to 1,730 wires at its busiest cut; every cut of the
+south band the south broadcast (436 to 653), up to 580 transpose wires, the
+capture write data of the two west SRAMs (up to 440) and capture SRAM 2's
+read data (up to 190), 1,660 to 1,910 wires before part of the transpose
+moves into the row channel. The row channel has about 660 horizontal tracks
+and already carries 150 to 240 codes of itself; a quarter of its derated
+tracks (123 wires at any cut) takes the longest transpose wires. A band
+whose busiest cut reaches about 90% of its derated tracks overflows at many
+gcells: 1,700 wires need a north band of about 46 um, and the south band's
+1,630 with that relief about 45 um.
+
+The goal outline of release 1.1 (86,700 um2, bands of 35.1 and 45.1 um as
+the plan first sized them, 80.2 um in all) was laid out with the bands as
+derived, with the split that its own track usage gave, and with all pattern
+SRAMs in the west and half the row channel taken by the transpose (runs 28,
+29 and 31 of the floorplan study). Each overflowed its derated tracks by
+13,800 to 26,100 across both bands, so the goal cannot carry the bands'
+wiring, and the outline is the one of the table above (run 32), the smallest
+of the study whose bands stay under 90% of their derated tracks. The
+release 1.0 outline itself (run 30) overflowed its derated tracks by 299, at
+the mouths of the column channels. With all pattern SRAMs in the west, their
+read data crowded the west half of the north band more than their write
+data had crowded all of it (run 31), so pattern SRAMs 1 and 2 stay east.
 
 M7 runs vertically and is the only signal layer over the tiles, so all
 east-west wiring of the top lies in the bands. One third of the M7 tracks
@@ -382,17 +428,19 @@ to reach their M6 pins, M8 and M9 straps above, and M5 straps over the SRAMs'
 M4 supply rails. Its supply pins are the M9 straps, fed at points along the
 straps under a 16 um pad on a 50 um grid for each rail.
 
-The outlines at RTL freeze are held as goals of the specification: each
-level's limits bound ``die_area_um2``, at 3,380 um2 for the tile (the square
-that 58% gives, rounded) and 109,100 um2 for the top.
+The outlines are held as goals of the specification: each level's limits
+bound ``die_area_um2``, at 3,380 um2 for the tile (the square that 58%
+gives, rounded) and, from release 1.1, 86,700 um2 for the top. The top's
+outline misses that goal by 10.9% and is listed as open.
 
-.. table:: Outlines of the first full pass
+.. table:: Outlines
 
    ============  =================  ==========  ===========  ===============================
    Level         Die (um)           Die (um2)   Core (um2)   From
    ============  =================  ==========  ===========  ===============================
    ``ffe_tile``  57.51 x 57.51      3,307.4     3,184.3      runs 6 and 9, sign-off
-   ``ffe_top``   467.1 x 233.55     109,091.2   108,335.7    runs 8 and 12, sign-off
+   ``ffe_top``   467.1 x 233.55     109,091.2   108,335.7    release 1.0 (runs 8 and 12)
+   ``ffe_top``   438.48 x 219.24    96,131.9    95,423.2     release 1.1 (run 32 and later)
    ============  =================  ==========  ===========  ===============================
 
 12 Budgets
