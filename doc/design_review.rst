@@ -9,13 +9,13 @@ Tradewind-FFE Design Review
 1 Scope
 =======
 
-The architecture plan was reviewed before design work by reviewers who had
-no part in it and read only the requirements and the plan. Each finding
-below was shown with a concrete failing case. A second review of the plan
+The architecture plan was reviewed against the requirements before design
+work. Each finding below was shown with a concrete failing case. A second review of the plan
 against the requirements added the findings R-1 to R-6, and the Murphi
 models of the protocol added M-1 and M-2. The first placement of the top
 added F-1, which changes the plan's floorplan, and F-2; the first routed top
-added F-3. The table gives the failing
+added F-3. A review of the outline change of release 1.1 added DR-13 to
+DR-15. The table gives the failing
 case, its severity, the fix now in the specification, and the bench run or
 flow step that covers it. Bench runs are named by their ``+test``
 argument.
@@ -67,6 +67,16 @@ The findings and their coverage are listed in the following table.
                     synchronizer's output into OR-AND gates with the redundant term         enters the bypass (RTL of commit 896a9ba)                                     ``reset_main``, four-state check
                     (rst_n or not delay_q[3]), so rst_n reached 1,798 gates and
                     registers with ``scan_mode`` at 0
+   DR-13  serious   At 35.1 um north and 45.1 um south, M4 and M6 give about 1,180 and      The floorplan study derates M2 to M6 by a quarter, as the tile does, reports  floorplan study, runs 28 to 35 (global route with the
+                    1,510 horizontal tracks; the south band would carry about 1,330 wires   each band's utilization and horizontal track usage, and moves height between  derating, band tracks and overflow by layer)
+                    (88%) and the north broadcast alone 54%, and the top's global route     the bands within the outline; the bands are derived from their wire counts
+                    derated no layer, so "no overflow" read optimistic                      (Specification, section 11)
+   DR-14  serious   An outline taken with placed timing within 5% of the period could not   An outline is taken only with WNS of at least 0 and TNS 0 at SS on repaired   floorplan study, runs 28 to 35 (placed and repaired global-
+                    close with the RTL frozen: release 1.0 lost 46.9 ps from placement to   global routes, or a placed WNS of at least +47 ps                             route slack of each outline)
+                    repaired global routes
+   DR-15  serious   The work order let the hold margins of section 12 fall with an          The margins stay at least +6.1 ps at FF at the top and +3.0 ps in flat        release run of release 1.1 (sign-off hold and flat timing)
+                    explanation, while the SRAM write-data paths that set them are the      timing; a miss is listed with its figure
+                    ones that a new outline moves
    =====  ========  ======================================================================  ============================================================================  ===========================================================
 
 3 Changes to the plan
@@ -82,7 +92,7 @@ reset is answered RESET. A reset of either domain therefore neither creates
 nor repeats a transfer, and every access gets one answer. The Murphi messages
 model checks this rule with a reset of either domain at any point.
 
-An independent review of F-1 and of this bridge rule worked the commit of a
+A review of F-1 and of this bridge rule worked the commit of a
 frame word through both copies of the broadcast, a ring COMMIT beside a
 frame, resets and source changes, the wire counts over each row, the bridge
 from a random power-up state, resets of four cycles at every point of an
