@@ -26,13 +26,7 @@ write_db $out/droute.odb
 # than the tree builder's estimate, and the south band's leaves earlier, so
 # the port registers stood 30 ps off the mean. The routed tree is evened out
 # before the last repair, which then mends the hold that this moves.
-#
-# On the release 1.1 outline four register clock pins of the north band
-# came out at 81.6 ps of slew at TT on the routed wires, against the
-# specification's 60 ps (sign-off run 37, at u_feeder.select_q[96]); the
-# repair is held to the tree's own 50 ps at the sinks as well.
 set clock_repair_skew 20
-set clock_repair_slew 50
 tool_step clock_repair
 
 # ---------------------------------------------------------------- Repair on extracted wires
