@@ -45,6 +45,21 @@ paths, the diagnosis and the fix.
    25    ffe_top     release PASS    87db60f     +48    0      +6.1    0         0     42,469      r13_release.rst
    26    both        CI passed       87db60f     .      .      .       .         .     .           r13_release.rst
    27    ffe_top     record (power)  87db60f     .      .      .       .         .     .           r13_release.rst
+   28    ffe_top     global route    71792f8†    +28    0      .       25,146    .     .           r14_floorplan_study.rst (86,669 die)
+   29    ffe_top     global route    71792f8†    -34    -549   .       26,083    .     .           r14_floorplan_study.rst (86,669 die)
+   30    ffe_top     global route    71792f8†    +8     0      .       299       .     .           r14_floorplan_study.rst (109,091 die)
+   31    ffe_top     global route    71792f8†    -1.5   -1.5   .       13,758    .     .           r14_floorplan_study.rst (86,669 die)
+   32    ffe_top     global route    96ebe16†    -17    -17    .       736       .     .           r14_floorplan_study.rst (96,132 die)
+   33    ffe_top     global route    96ebe16†    +14    0      .       5,925     .     .           r14_floorplan_study.rst (91,686 die)
+   34    ffe_top     global route    96ebe16†    -17    -59    .       8,331     .     .           r14_floorplan_study.rst (97,082 die)
+   35    ffe_top     global route    96ebe16†    -61    -515   .       3,115     .     .           r14_floorplan_study.rst (97,082 die)
+   36    ffe_top     hold ECO, GDS   747a3bb     +14    0      +9.1    736       0     45,217      r14_floorplan_study.rst
+   37    ffe_top     sign-off FAIL   747a3bb     +22    0      +9.0    .         0     45,217      r15_release_1_1.rst (groups)
+   38    ffe_tile    release PASS    747a3bb     +41    0      +4.9    0         0     1,865       r15_release_1_1.rst
+   38    ffe_top     release FAIL    747a3bb     +22    0      +9.0    .         0     45,217      r15_release_1_1.rst
+   39    both        CI passed       747a3bb     .      .      .       .         .     .           r15_release_1_1.rst
+   40    ffe_top     DRC, seed 1     747a3bb     .      .      .       .         0     .           r15_release_1_1.rst
+   41    ffe_top     DRC, seed 2     747a3bb     .      .      .       .         0     .           r15_release_1_1.rst
    ====  ==========  ==============  ==========  =====  =====  ======  ========  ====  ==========  ===========================
 
 \* Run 10 ran on the RTL of commit 896a9ba with the flow of commit eae4ef8
@@ -53,3 +68,9 @@ scan output nets, both of which run 10 called for.
 
 \+ Runs 23 and 24 ran with the hand-off configuration of commit 2d92f62
 (its ``[[rebuilt]]`` entries and views) already in the working tree.
+
+† Runs 28 to 35 ran on the working tree that became the commits named,
+with the floorplan variants that their record gives (bands, SRAM
+arrangement, transpose share); their slack and overflow are on the
+repaired global routes, with the overflow against M2 to M6 derated by a
+quarter, and the last column gives each die area in um2.
