@@ -16,12 +16,12 @@ codes in the serializer's slot order, nine cycles later. The block
 ``ffe_top`` holds eight hardened ``ffe_tile`` partitions and six SRAMs, and
 is delivered as a hard macro.
 
-Each figure below names the run that made it. Release 1.0 is commit
-87db60f. Its release run (run 25) rebuilt from an empty folder the
-netlists, DEFs and tile views of run 15 byte for byte, so the figures read
-on the layout of run 15 and signed off in runs 16 and 17 hold for the
-release; where run 25 measured a figure again, it gave the same value
-unless this document says otherwise.
+Each figure below names the run that made it. Release 1.1 gives the top a
+smaller outline (438.48 x 219.24 um against 467.1 x 233.55 um at release
+1.0); the RTL and the tile are those of release 1.0 (commit 87db60f), and
+the tile's figures are those of its runs 15, 16 and 25. The top's figures
+come from its layout of run 36, built by ``make`` from the committed flow,
+and its sign-off checks of run 37, on that layout.
 
 The outlines of both levels are given in the following table. The origin of
 each is its lower left corner at (0, 0).
@@ -31,14 +31,14 @@ each is its lower left corner at (0, 0).
    ==================  ================================  ================================
    Figure              ``ffe_top``                       ``ffe_tile``
    ==================  ================================  ================================
-   Die                 467.1 x 233.55 um                 57.51 x 57.51 um
-   Die area            109,091.2 um2                     3,307.4 um2
-   Core                466.02 x 232.47 um, inset 0.54    56.43 x 56.43 um, inset 0.54
+   Die                 438.48 x 219.24 um                57.51 x 57.51 um
+   Die area            96,131.9 um2                      3,307.4 um2
+   Core                437.40 x 218.16 um, inset 0.54    56.43 x 56.43 um, inset 0.54
    Signal layers       M1 to M7 (routes on M2 to M7)     M1 to M6 (routes on M2 to M6)
    Supply layers       M1 and M2 rails, M5 to M9 straps  M1 and M2 rails, M5 and M6 straps
    Supply pins         M9                                M6
    Signal pin layers   M4, M5, M6, M7                    M3, M5
-   Run                 17 (29dabad), sign-off            16 (29dabad), sign-off
+   Run                 36, layout; 37, sign-off checks    16 (29dabad), sign-off
    ==================  ================================  ================================
 
 The block is drawn with the PCS on its north edge and the serializer on its
@@ -48,28 +48,31 @@ two in the middle of the block. The north row is placed as drawn, with its
 inputs facing the north band. The south row is mirrored about the x axis, so
 that its inputs face the south band and the DAC codes of both rows face the
 channel between the rows. The SRAMs stand in the west and east bands with
-their pins facing the array. The placements, from the routed layout of run
-15 (commit 29dabad), are given in the following table.
+their pins facing the array: capture SRAMs 0 and 1 flush with the west edge
+from the south, pattern SRAM 0 in the north-west corner of the west band,
+capture SRAM 2 in the south-east corner and pattern SRAMs 2 and 1 below the
+north-east corner. The placements, from the routed layout of run 36, are
+given in the following table.
 
 .. table:: Placed macros
 
    ==========================================  ==================  ===================  ===========
    Instance                                    Master              Lower left (um)      Orientation
    ==========================================  ==================  ===================  ===========
-   ``u_tile_0``                                ``ffe_tile``        (103.68, 129.33)     R0
-   ``u_tile_1``                                ``ffe_tile``        (103.68, 59.94)      MX
-   ``u_tile_2``                                ``ffe_tile``        (171.072, 129.33)    R0
-   ``u_tile_3``                                ``ffe_tile``        (171.072, 59.94)     MX
-   ``u_tile_4``                                ``ffe_tile``        (238.464, 129.33)    R0
-   ``u_tile_5``                                ``ffe_tile``        (238.464, 59.94)     MX
-   ``u_tile_6``                                ``ffe_tile``        (305.856, 129.33)    R0
-   ``u_tile_7``                                ``ffe_tile``        (305.856, 59.94)     MX
+   ``u_tile_0``                                ``ffe_tile``        (89.424, 115.02)     R0
+   ``u_tile_1``                                ``ffe_tile``        (89.424, 45.63)      MX
+   ``u_tile_2``                                ``ffe_tile``        (156.816, 115.02)    R0
+   ``u_tile_3``                                ``ffe_tile``        (156.816, 45.63)     MX
+   ``u_tile_4``                                ``ffe_tile``        (224.208, 115.02)    R0
+   ``u_tile_5``                                ``ffe_tile``        (224.208, 45.63)     MX
+   ``u_tile_6``                                ``ffe_tile``        (291.6, 115.02)      R0
+   ``u_tile_7``                                ``ffe_tile``        (291.6, 45.63)       MX
    ``u_capture.g_memory[0].u_sram.u_sram``     fakeram7_256x256    (0.54, 0.576)        MY
    ``u_capture.g_memory[1].u_sram.u_sram``     fakeram7_256x256    (0.54, 86.736)       MY
-   ``u_pattern.g_memory[0].u_sram.u_sram``     fakeram_256x64      (0.54, 190.992)      MY
-   ``u_capture.g_memory[2].u_sram.u_sram``     fakeram7_256x256    (433.296, 0.576)     R0
-   ``u_pattern.g_memory[1].u_sram.u_sram``     fakeram_256x64      (449.82, 146.832)    R0
-   ``u_pattern.g_memory[2].u_sram.u_sram``     fakeram_256x64      (449.82, 190.992)    R0
+   ``u_pattern.g_memory[0].u_sram.u_sram``     fakeram_256x64      (62.694, 176.688)    MY
+   ``u_capture.g_memory[2].u_sram.u_sram``     fakeram7_256x256    (404.676, 0.576)     R0
+   ``u_pattern.g_memory[1].u_sram.u_sram``     fakeram_256x64      (421.2, 132.528)     R0
+   ``u_pattern.g_memory[2].u_sram.u_sram``     fakeram_256x64      (421.2, 176.688)     R0
    ==========================================  ==================  ===================  ===========
 
 The capture SRAM (fakeram7_256x256) measures 33.25 x 84 um and the pattern
@@ -86,8 +89,8 @@ Its supply ports are the M9 straps.
 ======
 
 Every signal pin lies on the die edge. The pins of the block, counted per
-edge from the routed layout of run 15 (commit 29dabad), are given in the
-following table. The east edge has no pin.
+edge from the routed layout of run 36, are given in the following table.
+The east edge has no pin.
 
 .. table:: Pins of ffe_top by edge
 
@@ -95,18 +98,18 @@ following table. The east edge has no pin.
    Edge    Pins   Layers                  Ports
    ======  =====  ======================  ==================================================
    North   193    M5                      ``pcs_data[191:0]``, ``pcs_frame``
-   South   1,153  M5 (847), M7 (306)      ``ser_data[1151:0]``, ``clk``
-   West    134    M4 (98), M6 (36)        Scan, resets, ring and training ports
+   South   1,153  M5 (843), M7 (310)      ``ser_data[1151:0]``, ``clk``
+   West    134    M4 (102), M6 (32)       Scan, resets, ring and training ports
    East    0
    ======  =====  ======================  ==================================================
 
-The PCS pins run in symbol order from ``pcs_data[0]`` at x = 104.364 um in
-the west to ``pcs_data[191]`` at x = 363.084 um in the east, all on M5.
-``pcs_frame`` sits at the middle of the edge (x = 233.532 um), between
+The PCS pins run in symbol order from ``pcs_data[0]`` at x = 90.108 um in
+the west to ``pcs_data[191]`` at x = 348.444 um in the east, all on M5.
+``pcs_frame`` sits at the middle of the edge (x = 219.276 um), between
 ``pcs_data[95]`` and ``pcs_data[96]``.
 
-The serializer pins run in bit order from ``ser_data[0]`` at x = 103.824 um
-to ``ser_data[1151]`` at x = 363.276 um, so slot 0 is at the west end. Slot
+The serializer pins run in bit order from ``ser_data[0]`` at x = 89.58 um
+to ``ser_data[1151]`` at x = 349.008 um, so slot 0 is at the west end. Slot
 s occupies ``ser_data[12s+11:12s]`` (Tradewind-FFE Interface
 Specification, section 2).
 Each pin takes the first free track on M5 or M7 at or past its share of
@@ -114,30 +117,30 @@ the edge, so the two layers mix along it, and neighbouring pins stand as
 close as 0.044 um apart. The layer and position of every bit are given in
 the serializer pin order view, ``doc/views/ser_pin_order.csv``, which
 ``make handoff`` also writes beside the block's other views. The clock
-pin ``clk`` is on M7 at the middle of the south edge (x = 233.04 um), with
+pin ``clk`` is on M7 at the middle of the south edge (x = 219.344 um), with
 1 um kept clear of serializer pins on each side.
 
-The west pins stand in the 20 um window between capture SRAM 1 and pattern
-SRAM 0, on M4 and M6. Their order from south to north is given in the
-following table.
+The west pins stand in the window above capture SRAM 1, from y = 171.8 um
+to 217.6 um, on M4 and M6. Their order from south to north is
+given in the following table (run 36).
 
 .. table:: West edge, south to north
 
    ==========================================================  ==================
    Ports                                                       y (um)
    ==========================================================  ==================
-   ``scan_in[0]`` to ``scan_in[16]``                           171.900 to 174.060
-   ``scan_out[0]`` to ``scan_out[16]``                         174.204 to 176.364
-   ``scan_en``, ``scan_mode``                                  176.508, 176.652
-   ``rst_n``                                                   176.748
-   ``ring_rst_n``, ``ring_out_ready``, ``ring_out_valid``      176.892 to 177.168
-   ``ring_out_data[0]`` to ``ring_out_data[31]``               177.296 to 181.500
-   ``ring_clk``                                                181.644
-   ``ring_in_ready``, ``ring_in_valid``                        181.776, 181.884
-   ``ring_in_data[0]`` to ``ring_in_data[31]``                 182.028 to 186.204
-   ``trn_sts_valid``, ``trn_sts_data[0]`` to ``[11]``          186.348 to 187.980
-   ``trn_req_ready``, ``trn_req_valid``                        188.124, 188.268
-   ``trn_req_data[0]`` to ``trn_req_data[11]``                 188.364 to 189.852
+   ``scan_in[0]`` to ``scan_in[16]``                           171.996 to 177.468
+   ``scan_out[0]`` to ``scan_out[16]``                         177.804 to 183.276
+   ``scan_en``, ``scan_mode``                                  183.612, 183.996
+   ``rst_n``                                                   184.332
+   ``ring_rst_n``, ``ring_out_ready``, ``ring_out_valid``      184.656 to 185.340
+   ``ring_out_data[0]`` to ``ring_out_data[31]``               185.676 to 196.284
+   ``ring_clk``                                                196.620
+   ``ring_in_ready``, ``ring_in_valid``                        196.956, 197.292
+   ``ring_in_data[0]`` to ``ring_in_data[31]``                 197.628 to 208.236
+   ``trn_sts_valid``, ``trn_sts_data[0]`` to ``[11]``          208.572 to 212.688
+   ``trn_req_ready``, ``trn_req_valid``                        213.008, 213.372
+   ``trn_req_data[0]`` to ``trn_req_data[11]``                 213.708 to 217.452
    ==========================================================  ==================
 
 The tile's pins, counted from its routed layout of run 15, are given in the
@@ -162,15 +165,15 @@ and chain 1 in the east. The DAC codes run in slot order from west to east.
 
 The block's supply ports are ``VDD`` and ``VSS``. Each is a set of M9 straps
 that run north to south over the whole height of the block, as the
-following table gives (routed layout of run 15).
+following table gives (routed layout of run 36).
 
 .. table:: Supply pins of ffe_top
 
    ======  =====  ======  ==========  ========================================
    Port    Layer  Straps  Width (um)  x of the straps (um)
    ======  =====  ======  ==========  ========================================
-   VDD     M9     46      1.6         7.54 + 10k, from 7.54 to 457.54
-   VSS     M9     47      1.6         2.54 + 10k, from 2.54 to 462.54
+   VDD     M9     44      1.6         7.54 + 10k, from 7.54 to 437.54
+   VSS     M9     44      1.6         2.54 + 10k, from 2.54 to 432.54
    ======  =====  ======  ==========  ========================================
 
 Below them, M8 straps of the same width and pitch run east to west (VDD at
@@ -181,19 +184,24 @@ the SRAMs' M4 rails. The tile's supply pins are 21 M6 straps for each rail,
 
 The block's IR figure assumes supply pads of 16 um on a 50 um grid for each
 rail, with the VSS grid offset from the VDD grid by half a pitch in both
-directions. Each pad feeds the M9 straps of its rail that run under it, at
-the pad's middle and 6 um either side of it. The pad grid is given in the
-following table.
+directions, placed at the phase of that grid against the block that gives
+the fewest pads over it, and of those the fewest source points: a pad
+counts where its square lies inside the die, and feeds the M9 straps of its
+rail that lie wholly under it, at the pad's middle and 6 um either side of
+it. ``flow/top/pad_grid.py`` derives the grid from the top's outline and
+straps and writes it into the sign-off configuration (``make pad-grid``;
+``make checks`` fails if the two differ). The grid of release 1.1 is given
+in the following table; release 1.0's outline had 45 VDD and 36 VSS pads.
 
 .. table:: Pad grid of the IR figure
 
    ======  ======================================  =====  =============
    Rail    Pad centres (um)                        Pads   Source points
    ======  ======================================  =====  =============
-   VDD     x = 22.54 + 50i (i = 0 to 8),           45     270
-           y = 25 + 50j (j = 0 to 4)
-   VSS     x = 47.54 + 50i (i = 0 to 8),           36     216
+   VDD     x = 55.5 + 50i (i = 0 to 7),            32     96
            y = 50 + 50j (j = 0 to 3)
+   VSS     x = 30.5 + 50i (i = 0 to 7),            32     96
+           y = 25 + 50j (j = 0 to 3)
    ======  ======================================  =====  =============
 
 The 2% static IR drop is split as 0.4% in the tile and 1.6% at the top,
@@ -208,16 +216,15 @@ measured drops are given in the following table, at a supply of 0.7 V.
    Level         Share  VDD                         VSS                               Run
    ============  =====  ==========================  ================================  =============
    ``ffe_tile``  0.4%   0.108% (0.76 mV)            0.110% (0.77 mV)                  25 (87db60f)
-   ``ffe_top``   1.6%   0.771% (5.39 mV), at a      0.918% (6.42 mV), at capture      25 (87db60f)
-                        tile (``u_tile_4``)         SRAM 0
+   ``ffe_top``   1.6%   1.327% (9.29 mV), at        1.150% (8.05 mV), in the north    37 (on run 36's
+                        capture SRAM 0              band (x = 241 um)                 layout)
    ============  =====  ==========================  ================================  =============
 
-The worst figures of the two levels add up to 1.03% on VSS, against 2%. A
+The worst figures of the two levels add up to 1.44% on VDD, against 2%. A
 pad plan other than the grid above changes the top's figure, which must
 then be computed again. The drop around the SRAMs rests on their stated
-power (section 10) and is an estimate. The release run read the top's VDD
-drop 0.011 points under run 17's 0.782%, since each tile now draws the
-power of its own bench's workload (section 10).
+power (section 10) and is an estimate. At release 1.0, with 45 and 36 pads
+over the larger outline, the top read 0.771% and 0.918% (run 25).
 
 4 Routing over the block
 ========================
@@ -229,12 +236,12 @@ One third of the M7 tracks over the block is kept free for the chip's lane
 clock and front-end routes. The floorplan sets routing blockages of 64
 tracks in every 192 (4.096 um in every 12.288 um at the M7 pitch of 64 nm)
 over the full height of the block, counted from its west edge. Column k
-spans x = 12.288k to 12.288k + 4.096 um for k = 0 to 37, and column 38 is
-cut to 0.156 um by the east edge. M7 runs north to south, and so do the
+spans x = 12.288k to 12.288k + 4.096 um for k = 0 to 35; the east edge cuts
+none. M7 runs north to south, and so do the
 chip's routes in these columns.
 
 No wire, strap or pin of the block lies in these columns (routed layout of
-run 15). The block's M7 straps stand in pairs, VSS and VDD 0.544 um wide and
+run 36). The block's M7 straps stand in pairs, VSS and VDD 0.544 um wide and
 1 um apart, in the middle of the free part of every second period. The
 block's own M7 wires, its M7 serializer pins and ``clk`` lie between the
 columns.
@@ -242,7 +249,7 @@ columns.
 4.2 M8 and M9
 -------------
 
-The block routes no signal above M7 (routing check of run 17). M8 and M9
+The block routes no signal above M7 (routing check of run 37). M8 and M9
 hold only its supply straps, which cover the whole outline at 1.6 um wide,
 with VDD and VSS alternating every 5 um, and leave gaps of 3.4 um between
 neighbouring straps. The floorplan keeps no M8 or M9 track for the chip and
@@ -260,18 +267,18 @@ be accounted for at the chip.
 ========
 
 The main clock ``clk`` enters on M7 at the middle of the south edge
-(x = 233.04 um). Its tree rises through the central channel to the middle
+(x = 219.344 um). Its tree rises through the central channel to the middle
 of the tile array, feeds the tiles by an H-tree and the north and south
 bands by spines, and drives each tile's ``clk`` pin ahead of the top's
 registers by about the tile's own insertion delay. The ring clock
-``ring_clk`` enters on M4 on the west edge (y = 181.644 um) and clocks the
+``ring_clk`` enters on M4 on the west edge (y = 196.62 um) and clocks the
 196 ring-clock flops in the west band. The SRAM clocks are gated off while
 an SRAM is idle.
 
 The insertion delay of each clock, as the mean arrival at its port
 registers, and the spread of the port registers about that mean are given
-in the following table (sign-off of run 17, commit 29dabad). The block has
-1,374 main-clock and 103 ring-clock port registers.
+in the following table (sign-off checks of run 37, on the release 1.1
+layout). The block has 1,375 main-clock and 103 ring-clock port registers.
 
 .. table:: Insertion delay and port registers
 
@@ -279,30 +286,35 @@ in the following table (sign-off of run 17, commit 29dabad). The block has
    Corner                  ``clk`` mean   Port registers   ``ring_clk``   Port registers
                                           within           mean           within
    ======================  =============  ===============  =============  ===============
-   SS (0.63 V, 100 C)      404.1 ps       14.4 ps          150.1 ps       1.4 ps
-   TT (0.7 V, 25 C)        311.0 ps       11.8 ps          115.9 ps       1.5 ps
-   FF (0.77 V, 0 C)        257.8 ps       14.1 ps          96.2 ps        1.4 ps
+   SS (0.63 V, 100 C)      433.0 ps       26.8 ps          140.7 ps       2.9 ps
+   TT (0.7 V, 25 C)        340.4 ps       26.1 ps          108.5 ps       2.6 ps
+   FF (0.77 V, 0 C)        287.6 ps       25.0 ps          90.1 ps        2.4 ps
    ======================  =============  ===============  =============  ===============
 
 The sign-off bar for the port registers is 5% of the period, 44.4 ps for
 ``clk``, and the specification's target is 30 ps (Tradewind-FFE
-Specification, section 12). The clock slew at the register pins is at most
-43.2 ps at TT (run 17).
+Specification, section 12). The clock slew at the register pins reaches
+81.6 ps at TT at four of 6,650 pins, against sign-off's 60 ps (run 37): the
+worst, ``u_feeder.select_q[96]``, and two other north-band registers hang on
+one leaf of the tree 70 um from its buffer in the central channel. This is
+listed as open; at release 1.0 the slew was at most 43.2 ps (run 17).
 
 The skew through the hierarchy is measured by the project's own check
 (``make check-skew``), which times every main-clock register of the block,
 the tiles' registers included, with the parasitics of both levels. Its
-figures on the layout of run 15 (commit 29dabad) are given in the following
-table, against a limit of 100 ps.
+figures on the layout of release 1.1 (run 38) are given in the following
+table, against a limit of 100 ps. The earliest register is a capture write
+register (``u_capture.data_q``) and the latest a north broadcast register;
+at release 1.0 the spread was 49.7 ps at SS.
 
 .. table:: Clock skew through the hierarchy
 
    ======  =========  ==============  ============  ===========
    Corner  Registers  Earliest (ps)   Latest (ps)   Spread (ps)
    ======  =========  ==============  ============  ===========
-   SS      18,556     375.2           425.0         49.7
-   TT      18,556     279.6           324.7         45.0
-   FF      18,556     221.0           266.9         45.8
+   SS      18,556     390.9           480.8         89.9
+   TT      18,556     294.5           367.9         73.4
+   FF      18,556     238.5           302.7         64.2
    ======  =========  ==============  ============  ===========
 
 Inside the tile, the mean arrival at its port registers from its ``clk`` pin
@@ -452,27 +464,26 @@ at 1. In functional mode both are 0.
 The ASAP7 scan flop (SDFH) has only an inverted output, QN, so every flop
 inverts the chain. A chain of an odd number of flops delivers its input
 inverted at ``scan_out``, and one of an even number delivers it as shifted
-in. The chains of the routed layout of run 15, traced by ``make scan-top``,
-are given in the following table.
+in. The chains of the routed layout of release 1.1, traced by ``make
+scan-top`` in run 38, are given in the following table.
 
 .. table:: Scan chains
 
    ================================  ============  ======  ============
    Chains                            Clock         Flops   ``scan_out``
    ================================  ============  ======  ============
-   0, 1, 2, 3, 5, 6, 9, 10, 11, 14   ``clk``       1,159   Inverted
-   4, 7, 8, 12, 13, 15               ``clk``       1,160   As shifted
+   0, 1, 2, 3, 6, 8, 9, 10, 11, 14   ``clk``       1,159   Inverted
+   4, 5, 7, 12, 13, 15               ``clk``       1,160   As shifted
    16                                ``ring_clk``  196     As shifted
    ================================  ============  ======  ============
 
 The chains hold no lock-up latches, and the block has no latch (structure
-check of run 17). Every step of a chain, the step from a
+check of run 37). Every step of a chain, the step from a
 tile's last flop to the top's first included, is a timed path whose hold
 the block's repair meets with the scan controls free. The worst hold in
-shift mode is +6.1 ps at FF and the worst setup +5,454.6 ps at SS (run 17).
+shift mode is +9.0 ps at FF and the worst setup +5,451.9 ps at SS (run 37).
 The routed block shifts a pattern through all 17 chains before and after
-one capture cycle (``make scan-top`` on the layout of run 15, 35 passed and
-0 failed).
+one capture cycle (``make scan-top`` in run 38, 35 passed and 0 failed).
 
 9 SRAM timing model
 ===================
@@ -489,33 +500,36 @@ clock pins, their power (section 10) and the IR drop around them
 (section 3).
 
 The block's GDS holds no layout for the SRAMs. Its fakeram_256x64 and
-fakeram7_256x256 cells are empty (GDS of run 15), and the block's DRC and
-LVS took them as their LEF pins (run 17). The chip must supply the
+fakeram7_256x256 cells are empty (GDS of run 38), and the block's DRC and
+LVS took them as their LEF pins (run 38). The chip must supply the
 memories' layout for these cells and time the block again with their real
 views.
 
 10 Power
 ========
 
-The block takes 90.0 mW at TT in the ``workload`` run of its testbench
+The block takes 96.2 mW at TT in the ``workload`` run of its testbench
 (4,700 ns, ``clk`` at 888 ps and ``ring_clk`` at 10 ns, functional mode),
-sign-off of the release run (run 25, commit 87db60f). Its parts are given
-in the following table.
+sign-off checks of run 37 on the release 1.1 layout. Its parts are given in
+the following table.
 
 .. table:: Power at the workload, TT
 
    ====================  ==========  ================================================================
    Part                  Power (mW)  Basis
    ====================  ==========  ================================================================
-   Eight tiles           44.42       8 x 5.553 mW, each tile counted with its own run (run 25)
+   Eight tiles           44.42       8 x 5.553 mW, each tile counted with its own run (run 38)
    Six SRAMs             24.77       24.0 as the specification counts them (2 mW a pattern SRAM,
                                      6 mW a capture SRAM) and 0.77 of leakage from their Liberty
-   Top's own cells       20.80       Clock 4.04, sequential 8.85, combinational 7.91
-   Total                 89.99
+   Top's own cells       26.97       Clock 4.43, sequential 8.52, combinational 14.02
+   Total                 96.16
    ====================  ==========  ================================================================
 
-The 69.2 mW of the tiles and SRAMs is an estimate. Each tile counts with
-the power of its own sign-off run (5.553 mW at TT, run 25), whose
+The top's own cells take 6.2 mW more than at release 1.0 (20.80 mW, run
+25): the repair on the derated global routes of the new outline buffered
+6,344 long wires with 15,866 buffers (runs 32 and 36). The 69.2 mW of the
+tiles and SRAMs is an estimate. Each tile counts with the power of its own
+sign-off run (5.553 mW at TT, runs 25 and 38), whose
 ``workload`` run copies the activity of tile 0 under the block's workload,
 rather than with its activity in the block. Under the block's own bench at
 ``u_tile_0`` the tile took 5.639 mW (run 16), 1.5% more. The SRAMs count
@@ -544,6 +558,10 @@ Every view is rebuilt from a clean checkout with ``build/`` empty
 - ``make handoff`` writes the hand-off views.
 - ``make check-views`` checks them.
 - ``make signoff`` runs the whole sign-off of the tile and then of the top.
+  Each level's target first builds every file that its configuration
+  reads, so that it also runs from an empty folder: the tile's layout and
+  view stubs for the tile, and the tile's views, the top's layout, the
+  serializer pin order and the stubs for the top (run 38).
 
 Every layout stage runs at ``FLOW_THREADS`` threads (8 unless set). The
 count is one of the stage's inputs, because the router repeats its result
@@ -559,4 +577,9 @@ equals it byte for byte too (run 22). The release run (run 25, commit
 87db60f) built both levels again from an empty folder, with the netlists,
 DEFs and tile views of run 15 byte for byte, in 15 minutes of wall time,
 then wrote every hand-off view in 2 minutes. The tile's whole sign-off took 6 minutes at 11 jobs and
-the top's 2 hours 12 minutes (run 25).
+the top's 2 hours 12 minutes (run 25). The release run of release 1.1 (run
+38, commit 747a3bb) began with ``make signoff`` in an empty folder; the
+tile's netlist, DEF, GDS and views equalled release 1.0's byte for byte and
+the top's netlist, DEF and GDS equalled run 36's. ``make signoff`` took 2 hours 46 minutes at 11 jobs, the tile's build
+and sign-off 12 minutes of it and the top's sign-off 2 hours 20 minutes;
+``make handoff`` took 3 minutes.
