@@ -482,7 +482,10 @@ over 3.5 ps (flow +3.0 ps, sign-off +0.7 ps, flat timing -0.45 ps at FF into
 a capture SRAM's write data), and the SRAMs have one typical view for every
 corner, so 8 ps leaves the flat check above zero. The margins kept at
 sign-off are +6.1 ps at FF at the top and +3.0 ps in flat timing, and no
-later change may take either lower.
+later change may take either lower. On the outline of release 1.1 the
+hold ECO repairs the mission mode as well as the scan controls free, and
+the top reads +9.0 ps at FF at sign-off and +5.8 ps in flat timing (runs
+37 and 38).
 
 13 RTL freeze
 =============
