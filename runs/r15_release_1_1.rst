@@ -74,7 +74,10 @@ fixes were tried in the working folder on the same layout, and none kept:
 
 The item is listed in ``signoff/pending`` (commit ff96e2c) for the next
 round, which has to keep each leaf compact through the repairs on global
-routes.
+routes. After these trials ``make final-top`` in the working folder, with
+the flow as committed (the clock repair hook takes its slew target only
+when a stage sets one, and none does), gave run 38's top DEF and GDS again
+byte for byte (b36e5125 and 7d89eb34, at 21:55).
 
 Run 38: the release run
 =======================
