@@ -233,7 +233,10 @@ times::
     top-floorplan passed in 111 s
 
 The top's floorplan check (``make check-floorplan-top``) placed the top on
-the new outline, with its transpose buffers, and passed.
+the new outline, with its transpose buffers, and passed. CI ran again the
+same way on a clean clone of commit 340443c, which adds the two pending
+rows, the recorded figures and the documents: 11 passed, 0 failed, in
+18 min 44 s.
 
 Runs 40 and 41: DRC with two more seeds
 =======================================
