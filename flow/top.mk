@@ -79,7 +79,8 @@ groute-top: cts-top
 
 # ---------------------------------------------------------------- Detailed routing
 TOP_ROUTE_IN := $(FLOW_HOOKS_IN) $(TOP_BUILD)/groute.odb $(TOP_SDC) $(TILE_LIBS) $(FLOW_COMMON_IN) \
-                flow/top/views.tcl flow/top/clock_figures.tcl flow/top/edge_padding.tcl flow/top/route.tcl
+                flow/top/views.tcl flow/top/clock_figures.tcl flow/top/edge_padding.tcl flow/top/clock_leaves.tcl \
+                flow/top/route.tcl
 
 route-top: groute-top
 	$(call stage,$(TOP_BUILD)/route,$(TOP_ROUTE_IN), \

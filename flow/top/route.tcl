@@ -7,6 +7,7 @@ source flow/common.tcl
 source flow/top/views.tcl
 source flow/top/clock_figures.tcl
 source flow/top/edge_padding.tcl
+source flow/top/clock_leaves.tcl
 
 tool_step messages {}
 set ::clock_tree_built 1
@@ -15,6 +16,24 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 set_wire_rc -clock -layer M5
 tool_step route_setup {}
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# ---------------------------------------------------------------- Clock leaves
+# Registers that the repairs on global routes moved far from their leaf
+# buffer move to a nearer leaf (flow/top/clock_leaves.tcl), and only the
+# nets that change are routed again, with M2 to M6 derated as in the global
+# route stage: a full global route after such a move gave 1,948 tracks of
+# derated overflow where the stage's own gave 736, and 5 against the full
+# capacity. At the worst corner 55 ps on these routes keeps sign-off's
+# 60 ps at TT, and 45 um is about the radius of the tree builder's leaves.
+set_global_routing_layer_adjustment M2-M6 0.25
+global_route -start_incremental
+estimate_parasitics -global_routing
+mend_clock_leaves 55 45 $reports/clock_leaves.rpt
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+report_worst_slack -max > $reports/clock_leaves_setup.rpt
+report_worst_slack -min > $reports/clock_leaves_hold.rpt
+puts "clock leaves: [exec cat $reports/clock_leaves_setup.rpt], [exec cat $reports/clock_leaves_hold.rpt]"
 
 # ---------------------------------------------------------------- Detailed route
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
