@@ -20,8 +20,11 @@ Each figure below names the run that made it. Release 1.1 gives the top a
 smaller outline (438.48 x 219.24 um against 467.1 x 233.55 um at release
 1.0); the RTL and the tile are those of release 1.0 (commit 87db60f), and
 the tile's figures are those of its runs 15, 16 and 25. The top's figures
-come from its layout of run 36, built by ``make`` from the committed flow,
-and its sign-off checks of run 37, on that layout.
+come from its layout of run 44, built by ``make`` from the committed flow
+(its floorplan, placement and global routes are those of run 36) and again
+byte for byte in the release run 46, and from the sign-off checks of runs
+45 and 46 on that layout; figures that name run 36 or 37 are of things that
+run 44 did not change.
 
 The outlines of both levels are given in the following table. The origin of
 each is its lower left corner at (0, 0).
@@ -216,7 +219,7 @@ measured drops are given in the following table, at a supply of 0.7 V.
    Level         Share  VDD                         VSS                               Run
    ============  =====  ==========================  ================================  =============
    ``ffe_tile``  0.4%   0.108% (0.76 mV)            0.110% (0.77 mV)                  25 (87db60f)
-   ``ffe_top``   1.6%   1.327% (9.29 mV), at        1.150% (8.05 mV), in the north    37 (on run 36's
+   ``ffe_top``   1.6%   1.327% (9.29 mV), at        1.152% (8.06 mV), in the north    46 (on run 44's
                         capture SRAM 0              band (x = 241 um)                 layout)
    ============  =====  ==========================  ================================  =============
 
@@ -241,7 +244,7 @@ none. M7 runs north to south, and so do the
 chip's routes in these columns.
 
 No wire, strap or pin of the block lies in these columns (routed layout of
-run 36). The block's M7 straps stand in pairs, VSS and VDD 0.544 um wide and
+run 36; the M7 wires of run 44 read again from its DEF). The block's M7 straps stand in pairs, VSS and VDD 0.544 um wide and
 1 um apart, in the middle of the free part of every second period. The
 block's own M7 wires, its M7 serializer pins and ``clk`` lie between the
 columns.
@@ -249,7 +252,7 @@ columns.
 4.2 M8 and M9
 -------------
 
-The block routes no signal above M7 (routing check of run 37). M8 and M9
+The block routes no signal above M7 (routing checks of runs 37 and 46). M8 and M9
 hold only its supply straps, which cover the whole outline at 1.6 um wide,
 with VDD and VSS alternating every 5 um, and leave gaps of 3.4 um between
 neighbouring straps. The floorplan keeps no M8 or M9 track for the chip and
@@ -277,7 +280,7 @@ an SRAM is idle.
 
 The insertion delay of each clock, as the mean arrival at its port
 registers, and the spread of the port registers about that mean are given
-in the following table (sign-off checks of run 37, on the release 1.1
+in the following table (sign-off checks of run 45, on the release 1.1
 layout). The block has 1,375 main-clock and 103 ring-clock port registers.
 
 .. table:: Insertion delay and port registers
@@ -286,23 +289,25 @@ layout). The block has 1,375 main-clock and 103 ring-clock port registers.
    Corner                  ``clk`` mean   Port registers   ``ring_clk``   Port registers
                                           within           mean           within
    ======================  =============  ===============  =============  ===============
-   SS (0.63 V, 100 C)      433.0 ps       26.8 ps          140.7 ps       2.9 ps
-   TT (0.7 V, 25 C)        340.4 ps       26.1 ps          108.5 ps       2.6 ps
-   FF (0.77 V, 0 C)        287.6 ps       25.0 ps          90.1 ps        2.4 ps
+   SS (0.63 V, 100 C)      433.9 ps       27.4 ps          140.2 ps       2.9 ps
+   TT (0.7 V, 25 C)        341.2 ps       26.6 ps          108.2 ps       2.6 ps
+   FF (0.77 V, 0 C)        288.4 ps       25.5 ps          89.9 ps        2.4 ps
    ======================  =============  ===============  =============  ===============
 
 The sign-off bar for the port registers is 5% of the period, 44.4 ps for
 ``clk``, and the specification's target is 30 ps (Tradewind-FFE
-Specification, section 12). The clock slew at the register pins reaches
-81.6 ps at TT at four of 6,650 pins, against sign-off's 60 ps (run 37): the
-worst, ``u_feeder.select_q[96]``, and two other north-band registers hang on
-one leaf of the tree 70 um from its buffer in the central channel. This is
-listed as open; at release 1.0 the slew was at most 43.2 ps (run 17).
+Specification, section 12). The clock slew at the register pins is at most
+38.0 ps at TT, against sign-off's 60 ps (run 45; 43.2 ps at release 1.0,
+run 17). The route stage first moves any register whose clock pin reads
+over 55 ps on the global routes to a nearer leaf of the same root: on this
+layout four feed registers that the repairs had put 100 to 130 um from
+their leaf buffer, which read up to 81.6 ps at TT without the move (runs 37
+and 44).
 
 The skew through the hierarchy is measured by the project's own check
 (``make check-skew``), which times every main-clock register of the block,
 the tiles' registers included, with the parasitics of both levels. Its
-figures on the layout of release 1.1 (run 38) are given in the following
+figures on the layout of release 1.1 (run 46) are given in the following
 table, against a limit of 100 ps. The earliest register is a capture write
 register (``u_capture.data_q``) and the latest a north broadcast register;
 at release 1.0 the spread was 49.7 ps at SS.
@@ -312,9 +317,9 @@ at release 1.0 the spread was 49.7 ps at SS.
    ======  =========  ==============  ============  ===========
    Corner  Registers  Earliest (ps)   Latest (ps)   Spread (ps)
    ======  =========  ==============  ============  ===========
-   SS      18,556     390.9           480.8         89.9
-   TT      18,556     294.5           367.9         73.4
-   FF      18,556     238.5           302.7         64.2
+   SS      18,556     391.0           482.3         91.3
+   TT      18,556     294.8           369.1         74.4
+   FF      18,556     238.8           303.9         65.1
    ======  =========  ==============  ============  ===========
 
 Inside the tile, the mean arrival at its port registers from its ``clk`` pin
@@ -465,7 +470,7 @@ The ASAP7 scan flop (SDFH) has only an inverted output, QN, so every flop
 inverts the chain. A chain of an odd number of flops delivers its input
 inverted at ``scan_out``, and one of an even number delivers it as shifted
 in. The chains of the routed layout of release 1.1, traced by ``make
-scan-top`` in run 38, are given in the following table.
+scan-top`` in run 46, are given in the following table.
 
 .. table:: Scan chains
 
@@ -478,12 +483,12 @@ scan-top`` in run 38, are given in the following table.
    ================================  ============  ======  ============
 
 The chains hold no lock-up latches, and the block has no latch (structure
-check of run 37). Every step of a chain, the step from a
+check of run 46). Every step of a chain, the step from a
 tile's last flop to the top's first included, is a timed path whose hold
 the block's repair meets with the scan controls free. The worst hold in
-shift mode is +9.0 ps at FF and the worst setup +5,451.9 ps at SS (run 37).
+shift mode is +9.0 ps at FF and the worst setup +5,451.1 ps at SS (run 46).
 The routed block shifts a pattern through all 17 chains before and after
-one capture cycle (``make scan-top`` in run 38, 35 passed and 0 failed).
+one capture cycle (``make scan-top`` in run 46, 35 passed and 0 failed).
 
 9 SRAM timing model
 ===================
@@ -500,8 +505,8 @@ clock pins, their power (section 10) and the IR drop around them
 (section 3).
 
 The block's GDS holds no layout for the SRAMs. Its fakeram_256x64 and
-fakeram7_256x256 cells are empty (GDS of run 38), and the block's DRC and
-LVS took them as their LEF pins (run 38). The chip must supply the
+fakeram7_256x256 cells are empty (GDS of run 46), and the block's DRC and
+LVS took them as their LEF pins (run 46). The chip must supply the
 memories' layout for these cells and time the block again with their real
 views.
 
@@ -510,7 +515,7 @@ views.
 
 The block takes 96.2 mW at TT in the ``workload`` run of its testbench
 (4,700 ns, ``clk`` at 888 ps and ``ring_clk`` at 10 ns, functional mode),
-sign-off checks of run 37 on the release 1.1 layout. Its parts are given in
+sign-off checks of run 46 on the release 1.1 layout. Its parts are given in
 the following table.
 
 .. table:: Power at the workload, TT
@@ -518,18 +523,18 @@ the following table.
    ====================  ==========  ================================================================
    Part                  Power (mW)  Basis
    ====================  ==========  ================================================================
-   Eight tiles           44.42       8 x 5.553 mW, each tile counted with its own run (run 38)
+   Eight tiles           44.42       8 x 5.553 mW, each tile counted with its own run (run 46)
    Six SRAMs             24.77       24.0 as the specification counts them (2 mW a pattern SRAM,
                                      6 mW a capture SRAM) and 0.77 of leakage from their Liberty
-   Top's own cells       26.97       Clock 4.43, sequential 8.52, combinational 14.02
-   Total                 96.16
+   Top's own cells       26.97       Clock 4.42, sequential 8.52, combinational 14.03
+   Total                 96.17
    ====================  ==========  ================================================================
 
 The top's own cells take 6.2 mW more than at release 1.0 (20.80 mW, run
 25): the repair on the derated global routes of the new outline buffered
 6,344 long wires with 15,866 buffers (runs 32 and 36). The 69.2 mW of the
 tiles and SRAMs is an estimate. Each tile counts with the power of its own
-sign-off run (5.553 mW at TT, runs 25 and 38), whose
+sign-off run (5.553 mW at TT, runs 25, 38 and 46), whose
 ``workload`` run copies the activity of tile 0 under the block's workload,
 rather than with its activity in the block. Under the block's own bench at
 ``u_tile_0`` the tile took 5.639 mW (run 16), 1.5% more. The SRAMs count
@@ -561,7 +566,7 @@ Every view is rebuilt from a clean checkout with ``build/`` empty
   Each level's target first builds every file that its configuration
   reads, so that it also runs from an empty folder: the tile's layout and
   view stubs for the tile, and the tile's views, the top's layout, the
-  serializer pin order and the stubs for the top (run 38).
+  serializer pin order and the stubs for the top (runs 38 and 46).
 
 Every layout stage runs at ``FLOW_THREADS`` threads (8 unless set). The
 count is one of the stage's inputs, because the router repeats its result
@@ -582,4 +587,9 @@ the top's 2 hours 12 minutes (run 25). The release run of release 1.1 (run
 tile's netlist, DEF, GDS and views equalled release 1.0's byte for byte and
 the top's netlist, DEF and GDS equalled run 36's. ``make signoff`` took 2 hours 46 minutes at 11 jobs, the tile's build
 and sign-off 12 minutes of it and the top's sign-off 2 hours 20 minutes;
-``make handoff`` took 3 minutes.
+``make handoff`` took 3 minutes. The second release run of release 1.1
+(run 46, commit 0e69226, with the clock-leaf move) did the same: the tile
+again equalled release 1.0's and the top's DEF and GDS equalled run 44's,
+built in the working folder. ``make signoff`` took 2 hours 17 minutes at
+11 jobs, the tile's build and sign-off 9 minutes of it and the top's
+sign-off 1 hour 58 minutes; ``make handoff`` took 2 minutes.

@@ -485,7 +485,8 @@ sign-off are +6.1 ps at FF at the top and +3.0 ps in flat timing, and no
 later change may take either lower. On the outline of release 1.1 the
 hold ECO repairs the mission mode as well as the scan controls free, and
 the top reads +9.0 ps at FF at sign-off and +5.8 ps in flat timing (runs
-37 and 38).
+37 and 38, and again with the clock-leaf move of the route stage in runs 45
+and 46).
 
 13 RTL freeze
 =============

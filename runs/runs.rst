@@ -60,6 +60,14 @@ paths, the diagnosis and the fix.
    39    both        CI passed       747a3bb     .      .      .       .         .     .           r15_release_1_1.rst
    40    ffe_top     DRC, seed 1     747a3bb     .      .      .       .         0     .           r15_release_1_1.rst
    41    ffe_top     DRC, seed 2     747a3bb     .      .      .       .         0     .           r15_release_1_1.rst
+   42    ffe_top     global route    aba7ae3‡    -130   -944   +3.3    16,695    .     .           r16_clock_leaves.rst (held tree)
+   43    ffe_top     global route    aba7ae3‡    -5.2   -5.2   +1.4    1,948     .     .           r16_clock_leaves.rst
+   44    ffe_top     hold ECO, GDS   1959176     +25    0      +9.1    736       0     45,219      r16_clock_leaves.rst
+   45    ffe_top     sign-off groups 1959176     +30    0      +9.0    .         0     45,219      r16_clock_leaves.rst (record)
+   46    ffe_tile    release PASS    0e69226     +41    0      +4.9    0         0     1,865       r16_clock_leaves.rst
+   46    ffe_top     release FAIL    0e69226     +30    0      +9.0    .         0     45,219      r16_clock_leaves.rst (goal)
+   47    both        CI passed       0e69226     .      .      .       .         .     .           r16_clock_leaves.rst
+   48    ffe_top     DRC, seed 1     0e69226     .      .      .       .         0     .           r16_clock_leaves.rst
    ====  ==========  ==============  ==========  =====  =====  ======  ========  ====  ==========  ===========================
 
 \* Run 10 ran on the RTL of commit 896a9ba with the flow of commit eae4ef8
@@ -74,3 +82,9 @@ with the floorplan variants that their record gives (bands, SRAM
 arrangement, transpose share); their slack and overflow are on the
 repaired global routes, with the overflow against M2 to M6 derated by a
 quarter, and the last column gives each die area in um2.
+
+‡ Runs 42 and 43 ran on commit aba7ae3's flow (which gives run 38's
+layout) with the changes that their record gives (the clock tree held in
+place; the clock-leaf move before the last full global route); both
+stopped at the global-route stage on overflow against the full capacity
+(50 and 5 tracks).
