@@ -2,9 +2,9 @@
 .. r16_clock_leaves.rst    Release 1.1: the clock slew of the top mended
 .. ---------------------------------------------------------------------------
 
-=====================================================
-Runs 42 to 47: the top's clock leaves, and release 1.1
-=====================================================
+======================================================
+Runs 42 to 49: the top's clock leaves, and release 1.1
+======================================================
 
 Release run 38 left the top with two failing items: four register clock
 pins at up to 81.6 ps of slew at TT against sign-off's 60 ps, and the

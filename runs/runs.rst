@@ -63,7 +63,7 @@ paths, the diagnosis and the fix.
    42    ffe_top     global route    aba7ae3‡    -130   -944   +3.3    16,695    .     .           r16_clock_leaves.rst (held tree)
    43    ffe_top     global route    aba7ae3‡    -5.2   -5.2   +1.4    1,948     .     .           r16_clock_leaves.rst
    44    ffe_top     hold ECO, GDS   1959176     +25    0      +9.1    736       0     45,219      r16_clock_leaves.rst
-   45    ffe_top     sign-off groups 1959176     +30    0      +9.0    .         0     45,219      r16_clock_leaves.rst (record)
+   45    ffe_top     sign-off FAIL   1959176     +30    0      +9.0    .         0     45,219      r16_clock_leaves.rst (groups)
    46    ffe_tile    release PASS    0e69226     +41    0      +4.9    0         0     1,865       r16_clock_leaves.rst
    46    ffe_top     release FAIL    0e69226     +30    0      +9.0    .         0     45,219      r16_clock_leaves.rst (goal)
    47    both        CI passed       0e69226     .      .      .       .         .     .           r16_clock_leaves.rst
