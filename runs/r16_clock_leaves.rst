@@ -268,18 +268,26 @@ ran ``.ci/run`` with an empty home directory from 00:23:28, beside run 46:
 Runs 48 and 49: DRC with two more seeds
 =======================================
 
-Run 48 ran the ``drc`` check alone with ``--seed 1`` (-j4, in the working
-folder on run 44's GDS, whose checksum equals run 46's, 00:29 to 02:20)
-and passed::
+Runs 48 and 49 ran the ``drc`` check alone with ``--seed 1`` and ``--seed
+2`` (-j4 each, in the working folder on run 44's GDS, whose checksum equals
+run 46's; run 48 from 00:29 to 02:20, run 49 from 01:42 to 03:27, each in
+its own folder). Both passed::
 
-    PASS  drc          3 of 3 items passed, 6649 s
-            note: the deck ran on 194 of the die's 968 windows; --seed draws others
-            note: 201787 markers lie in 14 rules that stock blocks break too, and are not judged
+    run 48:  PASS  drc          3 of 3 items passed, 6649 s
+                     note: the deck ran on 194 of the die's 968 windows; --seed draws others
+                     note: 201787 markers lie in 14 rules that stock blocks break too, and are not judged
+    run 49:  PASS  drc          3 of 3 items passed, 6288 s
+                     note: the deck ran on 194 of the die's 968 windows; --seed draws others
+                     note: 195890 markers lie in 14 rules that stock blocks break too, and are not judged
 
 ``flow/top/drc_windows.py`` named the squares of the die that the windows
-of runs 46 and 48 stand on::
+of runs 46, 48 and 49 stand on::
 
     die 438.48 x 219.24 um: 44 x 22 = 968 windows of 10 um
     run46: 194 windows on 191 distinct squares, in 36 of 44 columns and 22 of 22 rows
     run48: 194 windows on 192 distinct squares, in 41 of 44 columns and 22 of 22 rows
-    all runs: 273 distinct squares (28.2% of the die), 110 drawn by more than one run
+    run49: 194 windows on 190 distinct squares, in 41 of 44 columns and 22 of 22 rows
+    all runs: 328 distinct squares (33.9% of the die), 171 drawn by more than one run
+
+The three runs together covered 328 of the 968 squares with no violation;
+640 squares were never checked by the deck on this layout.

@@ -68,6 +68,7 @@ paths, the diagnosis and the fix.
    46    ffe_top     release FAIL    0e69226     +30    0      +9.0    .         0     45,219      r16_clock_leaves.rst (goal)
    47    both        CI passed       0e69226     .      .      .       .         .     .           r16_clock_leaves.rst
    48    ffe_top     DRC, seed 1     0e69226     .      .      .       .         0     .           r16_clock_leaves.rst
+   49    ffe_top     DRC, seed 2     0e69226     .      .      .       .         0     .           r16_clock_leaves.rst
    ====  ==========  ==============  ==========  =====  =====  ======  ========  ====  ==========  ===========================
 
 \* Run 10 ran on the RTL of commit 896a9ba with the flow of commit eae4ef8
