@@ -14,6 +14,8 @@ include tests/skew.mk
 include tests/scan/scan.mk
 include tests/checks.mk
 include tests/views.mk
+include flow/power.mk
+include tools/power_bench.mk
 
 PYTHON       ?= python3
 SIGNOFF      ?= signoff
