@@ -22,9 +22,10 @@ smaller outline (438.48 x 219.24 um against 467.1 x 233.55 um at release
 the tile's figures are those of its runs 15, 16 and 25. The top's figures
 come from its layout of run 44, built by ``make`` from the committed flow
 (its floorplan, placement and global routes are those of run 36) and again
-byte for byte in the release run 46, and from the sign-off checks of runs
-45 and 46 on that layout; figures that name run 36 or 37 are of things that
-run 44 did not change.
+byte for byte in the release runs 46 and 50, and from the sign-off checks
+of runs 45, 46 and 50 on that layout (run 50 signed release 1.1 off with
+the release bars, and its figures equal run 46's); figures that name run
+36 or 37 are of things that run 44 did not change.
 
 The outlines of both levels are given in the following table. The origin of
 each is its lower left corner at (0, 0).
@@ -592,4 +593,9 @@ and sign-off 12 minutes of it and the top's sign-off 2 hours 20 minutes;
 again equalled release 1.0's and the top's DEF and GDS equalled run 44's,
 built in the working folder. ``make signoff`` took 2 hours 17 minutes at
 11 jobs, the tile's build and sign-off 9 minutes of it and the top's
-sign-off 1 hour 58 minutes; ``make handoff`` took 2 minutes.
+sign-off 1 hour 58 minutes; ``make handoff`` took 2 minutes. The release
+run that signed release 1.1 off (run 50, commit a43fded, the same layout
+under the limits that hold the release 1.1 outline) gave the same files
+byte for byte: ``make signoff`` took 2 hours 12 minutes at 11 jobs, the
+tile's build and sign-off 11 minutes of it and the top's sign-off 1 hour
+51 minutes, and ``make handoff`` 2 minutes.

@@ -434,7 +434,7 @@ gives, rounded) and at 96,140 um2 for the top, the outline of release 1.1
 (438.48 x 219.24 um) that the chip holds for the block from that release
 on. The plan's first cut for the top, 86,700 um2, stays open as a result of
 the floorplan study rather than a sign-off goal: its best figure is
-96,132 um2 (release run 46), three layouts of it missed (runs 28, 29 and
+96,132 um2 (release runs 46 and 50), three layouts of it missed (runs 28, 29 and
 31), and the bands' east-west wiring limits the height, namely a 640-bit
 coefficient copy in each band and, in the south band, the transpose and the
 capture write data, with the RTL frozen.

@@ -69,6 +69,9 @@ paths, the diagnosis and the fix.
    47    both        CI passed       0e69226     .      .      .       .         .     .           r16_clock_leaves.rst
    48    ffe_top     DRC, seed 1     0e69226     .      .      .       .         0     .           r16_clock_leaves.rst
    49    ffe_top     DRC, seed 2     0e69226     .      .      .       .         0     .           r16_clock_leaves.rst
+   50    ffe_tile    release PASS    a43fded     +41    0      +4.9    0         0     1,865       r17_release_1_1_signed.rst
+   50    ffe_top     release PASS    a43fded     +30    0      +9.0    .         0     45,219      r17_release_1_1_signed.rst
+   51    both        CI passed       a43fded     .      .      .       .         .     .           r17_release_1_1_signed.rst
    ====  ==========  ==============  ==========  =====  =====  ======  ========  ====  ==========  ===========================
 
 \* Run 10 ran on the RTL of commit 896a9ba with the flow of commit eae4ef8
