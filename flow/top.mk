@@ -48,7 +48,7 @@ floorplan-top: synth-top
 TOP_PLACE_IN := $(FLOW_HOOKS_IN) $(TOP_BUILD)/floorplan.odb $(TOP_SDC) $(TILE_LIBS) \
                 $(FLOW_COMMON_IN) flow/top/views.tcl flow/top/place.tcl flow/top/port_registers.tcl \
                 flow/top/feed_registers.tcl flow/top/tracks.tcl flow/top/transpose.tcl flow/top/bands.tcl \
-                flow/top/scan_stitch.tcl flow/scan_procs.tcl
+                flow/top/band_outline.tcl flow/top/active_nets.tcl flow/top/scan_stitch.tcl flow/scan_procs.tcl
 
 place-top: floorplan-top
 	$(call stage,$(TOP_BUILD)/place,$(TOP_PLACE_IN), \
@@ -57,20 +57,26 @@ place-top: floorplan-top
 
 # ---------------------------------------------------------------- Clock tree
 TOP_CTS_IN := $(FLOW_HOOKS_IN) $(TOP_BUILD)/place.odb $(TOP_SDC) $(TILE_LIBS) $(FLOW_COMMON_IN) \
-              flow/top/views.tcl flow/top/clock_figures.tcl flow/top/edge_padding.tcl flow/top/cts.tcl
+              flow/top/views.tcl flow/top/clock_figures.tcl flow/top/edge_padding.tcl flow/top/hold_cells.tcl \
+              flow/top/cts.tcl
 
 cts-top: place-top
 	$(call stage,$(TOP_BUILD)/cts,$(TOP_CTS_IN), \
 		$(TOP_BUILD)/cts.odb $(TOP_BUILD)/cts.def, \
 		$(call layout,flow/top/cts.tcl,$(TOP_BUILD),$(TOP_BUILD)/cts.log,$(TOP_SYNTH)/ffe_top.v))
 
+# ---------------------------------------------------------------- Routed stages
+# The global route, detailed route and hold stages share one session set-up
+# (flow/top/session.tcl).
+TOP_SESSION_IN := $(FLOW_HOOKS_IN) $(TOP_SDC) $(TILE_LIBS) $(FLOW_COMMON_IN) flow/top/session.tcl flow/top/active_nets.tcl \
+                  flow/top/views.tcl flow/top/clock_figures.tcl flow/top/edge_padding.tcl flow/top/hold_cells.tcl
+
 # ---------------------------------------------------------------- Global route
 # The floorplan is judged here: the stage repairs timing on global routes
 # and fails on any overflow, after it has saved the routed database and the
 # congestion, band and timing reports.
-TOP_GROUTE_IN := $(FLOW_HOOKS_IN) $(TOP_BUILD)/cts.odb $(TOP_SDC) $(TILE_LIBS) $(FLOW_COMMON_IN) \
-                 flow/top/views.tcl flow/top/clock_figures.tcl flow/top/edge_padding.tcl flow/top/groute.tcl \
-                 flow/top/bands.tcl flow/top/band_tracks.tcl flow/top/tracks.tcl
+TOP_GROUTE_IN := $(TOP_SESSION_IN) $(TOP_BUILD)/cts.odb flow/top/groute.tcl flow/top/bands.tcl \
+                 flow/top/band_tracks.tcl flow/top/band_outline.tcl flow/top/tracks.tcl
 
 groute-top: cts-top
 	$(call stage,$(TOP_BUILD)/groute,$(TOP_GROUTE_IN), \
@@ -78,9 +84,7 @@ groute-top: cts-top
 		$(call layout,flow/top/groute.tcl,$(TOP_BUILD),$(TOP_BUILD)/groute.log,$(TOP_SYNTH)/ffe_top.v))
 
 # ---------------------------------------------------------------- Detailed routing
-TOP_ROUTE_IN := $(FLOW_HOOKS_IN) $(TOP_BUILD)/groute.odb $(TOP_SDC) $(TILE_LIBS) $(FLOW_COMMON_IN) \
-                flow/top/views.tcl flow/top/clock_figures.tcl flow/top/edge_padding.tcl flow/top/clock_leaves.tcl \
-                flow/top/route.tcl
+TOP_ROUTE_IN := $(TOP_SESSION_IN) $(TOP_BUILD)/groute.odb flow/top/clock_leaves.tcl flow/top/route.tcl
 
 route-top: groute-top
 	$(call stage,$(TOP_BUILD)/route,$(TOP_ROUTE_IN), \
@@ -89,8 +93,7 @@ route-top: groute-top
 
 # ---------------------------------------------------------------- Hold ECO
 # The routed database is repaired to a wider hold margin (flow/top/eco.tcl).
-TOP_ECO_IN := $(FLOW_HOOKS_IN) $(TOP_BUILD)/route.odb $(TOP_SDC) $(TILE_LIBS) $(FLOW_COMMON_IN) \
-              flow/top/views.tcl flow/top/clock_figures.tcl flow/top/eco.tcl
+TOP_ECO_IN := $(TOP_SESSION_IN) $(TOP_BUILD)/route.odb flow/top/eco.tcl
 
 eco-top: route-top
 	$(call stage,$(TOP_BUILD)/eco,$(TOP_ECO_IN), \

@@ -9,40 +9,33 @@
 # routing blockages and not under a macro that blocks the layer (the SRAMs
 # block M1 to M4, the tiles M1 to M6). Usage is the busiest cut's wires over
 # its tracks, in full and against the derated capacity that the global route
-# was given. The result goes to band_tracks.rpt in the stage's reports.
+# was given, and each layer against 90% of its derated tracks; the upright M7
+# wires over the array are counted too. The result goes to band_tracks.rpt
+# in the stage's reports.
 #
 # Variables from the stage: reports, and band_derate (the layer adjustment
 # of M2 to M6).
 
 source flow/top/tracks.tcl
+source flow/top/band_outline.tcl
 
 proc band_tracks {file derate} {
     set block [ord::get_db_block]
     set tech  [[ord::get_db] getTech]
-    set core  [$block getCoreArea]
     set dbu   [$block getDbUnitsPerMicron]
 
-    # The array and the bands, as in bands.tcl
+    # Macros with the top layer that each blocks, and the bands
     set macros {}
-    set array {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![$master isBlock]} continue
         set box [$inst getBBox]
         set top_layer [expr {[$master getName] eq "ffe_tile" ? 6 : 4}]
         lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $top_layer]
-        if {[$master getName] ne "ffe_tile"} continue
-        set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        if {$array eq ""} { set array $edges; continue }
-        set array [list [expr {min([lindex $array 0], [lindex $edges 0])}] [expr {min([lindex $array 1], [lindex $edges 1])}] \
-                        [expr {max([lindex $array 2], [lindex $edges 2])}] [expr {max([lindex $array 3], [lindex $edges 3])}]]
     }
-    lassign $array ax0 ay0 ax1 ay1
-    set bands [dict create \
-        north [list $ax0 $ay1 $ax1 [$core yMax]] \
-        south [list $ax0 [$core yMin] $ax1 $ay0] \
-        west  [list [$core xMin] [$core yMin] $ax0 [$core yMax]] \
-        east  [list $ax1 [$core yMin] [$core xMax] [$core yMax]]]
+    set outline [band_outline]
+    set bands [dict create]
+    foreach band {north south west east} { dict set bands $band [dict get $outline $band] }
     set layers {M2 M4 M6}
 
     # Cuts every 10 um, each at the middle of its gcell
@@ -127,6 +120,7 @@ proc band_tracks {file derate} {
             if {$share > $best_share} { set best_share $share; set best $cut }
         }
         if {$best eq ""} { puts $report [format "%-6s no cut" $band]; continue }
+        set busiest($band) $best
         set cells {}
         set wires 0; set room 0; set upper_wires 0; set upper_room 0
         foreach layer $layers {
@@ -140,6 +134,60 @@ proc band_tracks {file derate} {
             [expr {$upper_room ? 100.0 * $upper_wires / $upper_room : 0}] \
             [expr {$room ? 100.0 * $wires / $room : 0}] \
             [expr {$room ? 100.0 * $wires / ($room * (1 - $derate)) : 0}]]
+    }
+
+    # Each layer at the busiest cut against 90% of its derated tracks
+    puts $report ""
+    puts $report "Each layer at the band's busiest cut, as a share of its derated tracks (limit 90%)"
+    puts $report ""
+    puts $report [format "%-6s %8s  %-9s %-9s %-9s" band "cut x" M2 M4 M6]
+    set over {}
+    dict for {band box} $bands {
+        if {![info exists busiest($band)]} continue
+        set best $busiest($band)
+        set cells {}
+        foreach layer $layers {
+            set t $tracks($band,$best,$layer)
+            set share [expr {$t ? 100.0 * $used($band,$best,$layer) / ($t * (1 - $derate)) : 0}]
+            lappend cells [format "%6.1f%%" $share]
+            if {$share > 90} { lappend over "$band $layer" }
+        }
+        puts $report [format "%-6s %8.1f  %-9s %-9s %-9s" $band [expr {double($best) / $dbu}] {*}$cells]
+    }
+    puts $report "over 90%: [expr {[llength $over] ? [join $over {, }] : {none}}]"
+
+    # Upright crossings over the array on M7
+    # M7 is not derated; its free tracks leave out the chip's third under the
+    # floorplan's blockages and the supply straps. Each row and the channel
+    # between them are cut level through their middle.
+    lassign [dict get $outline array] ax0 ay0 ax1 ay1
+    set row_top    [dict get $outline row_top]
+    set row_bottom [dict get $outline row_bottom]
+    set levels [dict create \
+        north_row   [expr {($row_bottom + $ay1) / 2}] \
+        row_channel [expr {($row_top + $row_bottom) / 2}] \
+        south_row   [expr {($ay0 + $row_top) / 2}]]
+    set m7_tracks [llength [free_tracks M7 $ax0 $ax1]]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set crossed {}
+        foreach guide [$net getGuides] {
+            if {[[$guide getLayer] getName] ne "M7"} continue
+            set box [$guide getBox]
+            if {[$box xMax] <= $ax0 || [$box xMin] >= $ax1} continue
+            dict for {level y} $levels {
+                if {$y > [$box yMin] && $y < [$box yMax]} { dict set crossed $level 1 }
+            }
+        }
+        foreach level [dict keys $crossed] { incr m7_used($level) }
+    }
+    puts $report ""
+    puts $report "Upright M7 wires across the array, over its $m7_tracks free tracks (limit 90%)"
+    puts $report ""
+    dict for {level y} $levels {
+        set count [expr {[info exists m7_used($level)] ? $m7_used($level) : 0}]
+        puts $report [format "%-12s y %7.1f  %5d wires  %5.1f%%" $level [expr {double($y) / $dbu}] $count \
+            [expr {$m7_tracks ? 100.0 * $count / $m7_tracks : 0}]]
     }
     close $report
     puts [read [set channel [open $file]]]

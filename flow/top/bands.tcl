@@ -2,26 +2,13 @@
 # bands.tcl    Cell utilization of the bands and channels
 # ----------------------------------------------------------------------------
 
-# The bands are found from the placed tiles: the array is their outline, and
-# each band lies between it and the core edge.
-set block [ord::get_db_block]
-set core  [$block getCoreArea]
-set array {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "ffe_tile"} continue
-    set box [$inst getBBox]
-    set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    if {$array eq ""} { set array $edges; continue }
-    set array [list [expr {min([lindex $array 0], [lindex $edges 0])}] [expr {min([lindex $array 1], [lindex $edges 1])}] \
-                    [expr {max([lindex $array 2], [lindex $edges 2])}] [expr {max([lindex $array 3], [lindex $edges 3])}]]
-}
-lassign $array ax0 ay0 ax1 ay1
-set regions [dict create \
-    north    [list $ax0 $ay1 $ax1 [$core yMax]] \
-    south    [list $ax0 [$core yMin] $ax1 $ay0] \
-    west     [list [$core xMin] [$core yMin] $ax0 [$core yMax]] \
-    east     [list $ax1 [$core yMin] [$core xMax] [$core yMax]] \
-    channels $array]
+source flow/top/band_outline.tcl
+
+set block   [ord::get_db_block]
+set outline [band_outline]
+set regions [dict create]
+foreach name {north south west east} { dict set regions $name [dict get $outline $name] }
+dict set regions channels [dict get $outline array]
 
 # Row area and cell area whose centre falls in each region
 proc overlap {a0 a1 b0 b1} { expr {max(0, min($a1, $b1) - max($a0, $b0))} }

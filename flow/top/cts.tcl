@@ -7,6 +7,7 @@ source flow/common.tcl
 source flow/top/views.tcl
 source flow/top/clock_figures.tcl
 source flow/top/edge_padding.tcl
+source flow/top/hold_cells.tcl
 
 # The timer notes that a tile's model cannot show its inputs switching
 # together, which holds for every hardened block and is no fault of the
@@ -70,9 +71,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 # margin just under zero stops the repair padding the many ends that meet
 # hold narrowly (thousands of buffers along the tile edges); the repair on
 # extracted wires sets the final margin.
-repair_design
 repair_timing -setup -setup_margin 5
+use_hold_cells
 repair_timing -hold -hold_margin -1
+use_repair_cells
 pad_tile_edges
 detailed_placement
 check_placement -verbose

@@ -13,18 +13,9 @@
 # SRAM 2's write data. The SRAMs also have one typical view for every corner.
 
 set design_db $::env(FLOW_OUT)/route.odb
-source flow/common.tcl
-source flow/top/views.tcl
-source flow/top/clock_figures.tcl
+source flow/top/session.tcl
 
 set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : 8}]
-
-tool_step messages {}
-set ::clock_tree_built 1
-read_constraints constraints/ffe_top_func.sdc
-unset_case_analysis [get_ports {scan_en scan_mode}]
-set_wire_rc -clock -layer M5
-tool_step route_setup {}
 
 # ---------------------------------------------------------------- Before
 # Worst hold at each corner and setup at SS, with the worst hold ends at SS
@@ -59,9 +50,11 @@ set count_before [llength [[ord::get_db_block] getInsts]]
 # the first.
 set routed_setup_margin 0
 set routed_hold_margin  $eco_hold_margin
+use_hold_cells
 tool_step routed_repair
 read_constraints constraints/ffe_top_func.sdc
 tool_step routed_repair
+use_repair_cells
 tool_step extract {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules}
 set mission [hold_reading mission $reports]
 unset_case_analysis [get_ports {scan_en scan_mode}]

@@ -3,18 +3,8 @@
 # ----------------------------------------------------------------------------
 
 set design_db $::env(FLOW_OUT)/cts.odb
-source flow/common.tcl
-source flow/top/views.tcl
-source flow/top/clock_figures.tcl
-source flow/top/edge_padding.tcl
+source flow/top/session.tcl
 source flow/top/band_tracks.tcl
-
-tool_step messages {}
-set ::clock_tree_built 1
-read_constraints constraints/ffe_top_func.sdc
-unset_case_analysis [get_ports {scan_en scan_mode}]
-set_wire_rc -clock -layer M5
-tool_step route_setup {}
 
 # ---------------------------------------------------------------- Global route
 # M7 is the only signal layer over the tiles, and a third of its tracks lie
@@ -26,19 +16,20 @@ tool_step route_setup {}
 # the congestion report. The detailed router's violation count is the
 # measure of record.
 set band_derate 0.25
-set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M6 $band_derate
 global_route -congestion_report_file $reports/route_congestion.rpt -allow_congestion -verbose
 
 # ---------------------------------------------------------------- Repair on global routes
-# The repaired design is routed again in full. An incremental route kept the
-# first route's crowding round the new buffers along the tile edges, and the
-# detailed router then started from 150,000 violations, against 24,000 after
-# a full route.
+# Long wires were buffered on global routes before the tree (place.tcl), so
+# only setup and hold are repaired here. The repaired design is routed
+# again in full. An incremental route kept the first route's crowding round
+# the new buffers along the tile edges, and the detailed router then started
+# from 150,000 violations, against 24,000 after a full route.
 estimate_parasitics -global_routing
-repair_design
 repair_timing -setup -setup_margin 5
+use_hold_cells
 repair_timing -hold -hold_margin -1
+use_repair_cells
 pad_tile_edges
 detailed_placement
 check_placement -verbose
@@ -78,18 +69,11 @@ write_db $out/groute.odb
 # Each entry of the congestion report is one gcell edge short of tracks. The
 # regions are the bands, the two rows of tiles and the channels between them.
 set block [ord::get_db_block]
-set tile_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "ffe_tile"} continue
-    set box [$inst getBBox]
-    lappend tile_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set ax0 [tcl::mathfunc::min {*}[lmap box $tile_boxes { lindex $box 0 }]]
-set ay0 [tcl::mathfunc::min {*}[lmap box $tile_boxes { lindex $box 1 }]]
-set ax1 [tcl::mathfunc::max {*}[lmap box $tile_boxes { lindex $box 2 }]]
-set ay1 [tcl::mathfunc::max {*}[lmap box $tile_boxes { lindex $box 3 }]]
-set row_top    [tcl::mathfunc::min {*}[lmap box $tile_boxes { lindex $box 3 }]]
-set row_bottom [tcl::mathfunc::max {*}[lmap box $tile_boxes { lindex $box 1 }]]
+set outline    [band_outline]
+set tile_boxes [dict get $outline tiles]
+lassign [dict get $outline array] ax0 ay0 ax1 ay1
+set row_top    [dict get $outline row_top]
+set row_bottom [dict get $outline row_bottom]
 
 proc region_of {x y} {
     global tile_boxes ax0 ay0 ax1 ay1 row_top row_bottom

@@ -5,8 +5,15 @@
 set design_db $::env(FLOW_OUT)/floorplan.odb
 source flow/common.tcl
 source flow/top/views.tcl
+source flow/top/active_nets.tcl
 
 read_sdc constraints/ffe_top_func.sdc
+
+# The repairs buffer for the slew and load limits of the constraints and for
+# timing alone. The router's crosstalk cures, which no limit asks for,
+# buffered 15,073 nets into or over the tiles with 16,338 cells on release
+# 1.1's global routes, and are left out.
+tool_step repair_setup {}
 
 # ---------------------------------------------------------------- Port and feed registers
 source flow/top/port_registers.tcl
@@ -39,6 +46,22 @@ improve_placement
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+detailed_placement
+check_placement
+
+# ---------------------------------------------------------------- Repair on global routes
+# Long wires are buffered on global routes with M2 to M6 derated as in the
+# global route stage, before the clock tree, so that the tree is built on
+# the repaired placement and only setup and hold repair move cells after it.
+tool_step route_setup {}
+set_routing_layers -signal M2-M7 -clock M4-M7
+set net_layers M4-M7
+set layer_nets [active_nets]
+tool_step net_layers
+set_global_routing_layer_adjustment M2-M6 0.25
+global_route -allow_congestion
+estimate_parasitics -global_routing
+repair_design
 detailed_placement
 check_placement
 

@@ -3,19 +3,8 @@
 # ----------------------------------------------------------------------------
 
 set design_db $::env(FLOW_OUT)/groute.odb
-source flow/common.tcl
-source flow/top/views.tcl
-source flow/top/clock_figures.tcl
-source flow/top/edge_padding.tcl
+source flow/top/session.tcl
 source flow/top/clock_leaves.tcl
-
-tool_step messages {}
-set ::clock_tree_built 1
-read_constraints constraints/ffe_top_func.sdc
-unset_case_analysis [get_ports {scan_en scan_mode}]
-set_wire_rc -clock -layer M5
-tool_step route_setup {}
-set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ---------------------------------------------------------------- Clock leaves
 # Registers that the repairs on global routes moved far from their leaf
