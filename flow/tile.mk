@@ -12,7 +12,7 @@ TILE_SDC    := constraints/ffe_tile_func.sdc constraints/ffe_tile_shift.sdc \
 TILE_SYNTH  := build/synth/ffe_tile
 TILE_BUILD  := build/tile
 
-.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile final-tile views-tile picture-tile
+.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile vt-tile final-tile views-tile picture-tile
 
 # ---------------------------------------------------------------- Synthesis
 synth-tile:
@@ -55,16 +55,24 @@ route-tile: cts-tile
 		$(TILE_BUILD)/route.odb, \
 		$(call layout,flow/tile/route.tcl,$(TILE_BUILD),$(TILE_BUILD)/route.log,$(TILE_SYNTH)/synth.v))
 
+# ---------------------------------------------------------------- Threshold choice
+TILE_VT_IN := $(FLOW_HOOKS_IN) $(TILE_BUILD)/route.odb $(TILE_SDC) $(FLOW_COMMON_IN) flow/vt_swap.tcl flow/tile/vt.tcl
+
+vt-tile: route-tile
+	$(call stage,$(TILE_BUILD)/vt,$(TILE_VT_IN), \
+		$(TILE_BUILD)/vt.odb, \
+		$(call layout,flow/tile/vt.tcl,$(TILE_BUILD),$(TILE_BUILD)/vt.log,$(TILE_SYNTH)/synth.v))
+
 # ---------------------------------------------------------------- Fill, checks and GDS
 # The GDS is streamed from the final DEF by KLayout.
 TILE_CELL_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(foreach flavor,L R,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 TILE_CELL_GDS  := $(foreach flavor,L R,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
-TILE_FINAL_IN := $(FLOW_HOOKS_IN) $(TILE_BUILD)/route.odb $(TILE_SDC) $(FLOW_COMMON_IN) flow/final_layout.tcl \
+TILE_FINAL_IN := $(FLOW_HOOKS_IN) $(TILE_BUILD)/vt.odb $(TILE_SDC) $(FLOW_COMMON_IN) flow/final_layout.tcl \
                  flow/final_timing.tcl flow/tile/finish.tcl flow/gds_time.py
 TILE_FINAL    := $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(TILE_BUILD)/final.gds
 
-final-tile: route-tile
+final-tile: vt-tile
 	$(call stage,$(TILE_BUILD)/final,$(TILE_FINAL_IN),$(TILE_FINAL), \
 		$(call layout,flow/tile/finish.tcl,$(TILE_BUILD),$(TILE_BUILD)/final.log,$(TILE_SYNTH)/synth.v) && \
 		$(call stream_gds,ffe_tile,$(TILE_BUILD)/final.def,$(TILE_CELL_LEFS),$(TILE_CELL_GDS), \

@@ -23,7 +23,7 @@ TILE_LEF   := $(TILE_VIEWS)/ffe_tile.lef
 TILE_LIBS  := $(TILE_VIEWS)/ffe_tile_SS.lib $(TILE_VIEWS)/ffe_tile_TT.lib $(TILE_VIEWS)/ffe_tile_FF.lib
 export TILE_VIEWS
 
-.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top eco-top final-top picture-top picture-place-top
+.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top vt-top eco-top final-top picture-top picture-place-top
 
 # ---------------------------------------------------------------- Synthesis
 synth-top:
@@ -66,8 +66,8 @@ cts-top: place-top
 		$(call layout,flow/top/cts.tcl,$(TOP_BUILD),$(TOP_BUILD)/cts.log,$(TOP_SYNTH)/ffe_top.v))
 
 # ---------------------------------------------------------------- Routed stages
-# The global route, detailed route and hold stages share one session set-up
-# (flow/top/session.tcl).
+# The global route, detailed route, threshold and hold stages share one
+# session set-up (flow/top/session.tcl).
 TOP_SESSION_IN := $(FLOW_HOOKS_IN) $(TOP_SDC) $(TILE_LIBS) $(FLOW_COMMON_IN) flow/top/session.tcl flow/top/active_nets.tcl \
                   flow/top/views.tcl flow/top/clock_figures.tcl flow/top/edge_padding.tcl flow/top/hold_cells.tcl
 
@@ -91,11 +91,19 @@ route-top: groute-top
 		$(TOP_BUILD)/route.odb, \
 		$(call layout,flow/top/route.tcl,$(TOP_BUILD),$(TOP_BUILD)/route.log,$(TOP_SYNTH)/ffe_top.v))
 
+# ---------------------------------------------------------------- Threshold choice
+TOP_VT_IN := $(TOP_SESSION_IN) $(TOP_BUILD)/route.odb flow/vt_swap.tcl flow/top/vt.tcl
+
+vt-top: route-top
+	$(call stage,$(TOP_BUILD)/vt,$(TOP_VT_IN), \
+		$(TOP_BUILD)/vt.odb, \
+		$(call layout,flow/top/vt.tcl,$(TOP_BUILD),$(TOP_BUILD)/vt.log,$(TOP_SYNTH)/ffe_top.v))
+
 # ---------------------------------------------------------------- Hold ECO
 # The routed database is repaired to a wider hold margin (flow/top/eco.tcl).
-TOP_ECO_IN := $(TOP_SESSION_IN) $(TOP_BUILD)/route.odb flow/top/eco.tcl
+TOP_ECO_IN := $(TOP_SESSION_IN) $(TOP_BUILD)/vt.odb flow/top/eco.tcl
 
-eco-top: route-top
+eco-top: vt-top
 	$(call stage,$(TOP_BUILD)/eco,$(TOP_ECO_IN), \
 		$(TOP_BUILD)/eco.odb, \
 		$(call layout,flow/top/eco.tcl,$(TOP_BUILD),$(TOP_BUILD)/eco.log,$(TOP_SYNTH)/ffe_top.v))

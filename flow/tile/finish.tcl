@@ -2,7 +2,7 @@
 # finish.tcl    Tile fill, final checks, netlist and GDS
 # ----------------------------------------------------------------------------
 
-set design_db $::env(FLOW_OUT)/route.odb
+set design_db $::env(FLOW_OUT)/vt.odb
 source flow/common.tcl
 
 set ::clock_tree_built 1

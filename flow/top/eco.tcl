@@ -12,7 +12,7 @@
 # timing of both levels (tests/check_flat_timing.tcl) -0.45 ps into capture
 # SRAM 2's write data. The SRAMs also have one typical view for every corner.
 
-set design_db $::env(FLOW_OUT)/route.odb
+set design_db $::env(FLOW_OUT)/vt.odb
 source flow/top/session.tcl
 
 set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : 8}]
