@@ -13,16 +13,38 @@ PYTHON      ?= python3
 POWER_BUILD ?= build/power
 
 # ---------------------------------------------------------------- Layout
-# The routed netlists and the hand-off parasitics are read as they stand.
-# Nothing here builds them: a missing file stops the run.
+# The routed netlists and DEFs are read as they stand. Nothing here builds
+# them: a missing file stops the run.
 POWER_TOP_NETLIST  ?= build/top/final.v
 POWER_TILE_NETLIST ?= build/tile/final.v
-POWER_TOP_SPEF     ?= build/handoff/ffe_top/ffe_top_TT.spef
-POWER_TILE_SPEF    ?= build/handoff/ffe_tile/ffe_tile_TT.spef
-POWER_LAYOUT       := $(POWER_TOP_NETLIST) $(POWER_TILE_NETLIST) $(POWER_TOP_SPEF) $(POWER_TILE_SPEF)
+POWER_TOP_DEF      ?= build/top/final.def
+POWER_TILE_DEF     ?= build/tile/final.def
+POWER_TILE_LEF     ?= build/tile/views/ffe_tile.lef
+POWER_ROUTED       := $(POWER_TOP_NETLIST) $(POWER_TILE_NETLIST) $(POWER_TOP_DEF) $(POWER_TILE_DEF) $(POWER_TILE_LEF)
 
-$(POWER_LAYOUT):
-	@echo "power: $@ is missing; make final-tile, final-top and handoff write it"; exit 1
+$(POWER_ROUTED):
+	@echo "power: $@ is missing; make final-tile, views-tile and final-top write it"; exit 1
+
+# ---------------------------------------------------------------- Parasitics
+# Each level is extracted from its DEF as for the flat timing checks
+# (tests/extract_spef.tcl). On release 1.1 these parasitics gave the
+# block's power within 0.1% of sign-off's, where the hand-off SPEF read
+# 1.3% over it.
+POWER_TOP_SPEF  ?= $(POWER_BUILD)/top.spef
+POWER_TILE_SPEF ?= $(POWER_BUILD)/tile.spef
+POWER_LAYOUT    := $(POWER_TOP_NETLIST) $(POWER_TILE_NETLIST) $(POWER_TOP_SPEF) $(POWER_TILE_SPEF)
+
+# $(call power_extract,DEF,MACRO_LEFS,SPEF)
+power_extract = mkdir -p $(dir $(3)) && SPEF_DEF=$(1) SPEF_OUT=$(3) SPEF_MACRO_LEFS='$(2)' \
+	$(MEASURE) -o $(3).usage openroad -no_splash -exit tests/extract_spef.tcl > $(3).log 2>&1 \
+	|| { tail -20 $(3).log; exit 1; }
+
+$(POWER_BUILD)/tile.spef: $(POWER_TILE_DEF) tests/extract_spef.tcl
+	$(call power_extract,$(POWER_TILE_DEF),,$@)
+
+$(POWER_BUILD)/top.spef: $(POWER_TOP_DEF) $(POWER_TILE_LEF) tests/extract_spef.tcl
+	$(call power_extract,$(POWER_TOP_DEF),$(POWER_TILE_LEF) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+		$(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef,$@)
 
 # ---------------------------------------------------------------- Cell models
 POWER_LIB_DIR     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
