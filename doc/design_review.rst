@@ -15,7 +15,8 @@ against the requirements added the findings R-1 to R-6, and the Murphi
 models of the protocol added M-1 and M-2. The first placement of the top
 added F-1, which changes the plan's floorplan, and F-2; the first routed top
 added F-3. A review of the outline change of release 1.1 added DR-13 to
-DR-15. The table gives the failing
+DR-15, and a review of the power work of release 1.2 DR-16 to DR-20. The
+table gives the failing
 case, its severity, the fix now in the specification, and the bench run or
 flow step that covers it. Bench runs are named by their ``+test``
 argument.
@@ -77,6 +78,18 @@ The findings and their coverage are listed in the following table.
    DR-15  serious   The work order let the hold margins of section 12 fall with an          The margins stay at least +6.1 ps at FF at the top and +3.0 ps in flat        release 1.1, run 46: sign-off hold +9.0 ps at FF, flat hold
                     explanation, while the SRAM write-data paths that set them are the      timing; a miss is listed with its figure
                     ones that a new outline moves                                                                                                                         +5.8 ps
+   DR-16  serious   Moving "long-wire repair" ahead of the tree missed the repair that      A derated global route with its repair runs before the tree; after it only    runs 55 and 61: skew through the hierarchy 38.4 ps at SS,
+                    added the buffers: the 15,866 buffers come from the repair on the       setup and hold repair and the clock-leaf move remain. The buffers were the    no clocked pin over 55 ps on the global routes
+                    derated global routes after the tree                                    router's crosstalk cures, now left out (run 53)
+   DR-17  serious   "Active wires on M4 and M6" contradicted the floorplan: the long        The feed windows, transpose and capture write data keep to M4 to M7, so       runs 59 and 61: each layer at the busiest cut against 90%
+                    active runs over the array are vertical, and only M7 is free over the   they cross the array on M7 and run on M4 and M6 in the bands; each layer at   of its derated tracks, and the M7 crossings
+                    tiles                                                                   each band's busiest cut is reported against 90% of its derated tracks
+   DR-18  serious   Re-implementing the tile after the top would move the clock latency     The tile's threshold choice comes first and keeps its clock network, clock    run 61: tile latency 161.16 ps at SS as before; skew and
+                    that the top balances against                                           gates and port paths at low Vt; the top is built on the new views             flat timing at all three corners
+   DR-19  serious   The workload's activity is light and would steer the fixes              A second bench (``tb/ffe_power_tb.sv``, all 16 taps, full-swing codes,        runs 52 and 61, both bases (run record of runs 52 to 62)
+                                                                                            random PAM4 data) gives a second basis; both are reported
+   DR-20  answered  Replacing the 86,700 um2 goal relaxes a target                          The limits hold the release 1.1 outline (96,140 um2) that the chip holds      release run 50; specification, section 11
+                                                                                            for the block; 86,700 um2 stays an open result of the floorplan study
    =====  ========  ======================================================================  ============================================================================  ===========================================================
 
 3 Changes to the plan

@@ -543,6 +543,57 @@ with the specification's figures and their Liberty leakage, although their
 clocks are off in this workload. The switching activity comes from a
 simulation without cell delays, so glitch power is left out.
 
+The workload is light: taps c(+4) to c(+11) stay 0 and the codes stay
+within about 100 to 156. A second basis (``make power-second``) trains all
+16 taps to a long-reach shape with every tap non-zero, drives random PAM4
+data and full-swing codes, and leaves capture and pattern off
+(``tb/ffe_power_tb.sv``, run record of runs 52 to 62). Both bases are
+computed by the flow's power report on gate-level activity of the routed
+netlists, each level's parasitics extracted from its DEF, with the SRAMs
+at the same estimate; on the workload it gives the block 96.19 mW against
+sign-off's 96.17. The two bases are given in the following table, for
+release 1.1 and for the layout that the flow now builds toward release 1.2
+(run 61), which is not yet signed off.
+
+.. table:: Power on two bases, TT (mW)
+
+   ===========================  ===========  ===========  ===========  ===========
+   Part                         Release 1.1  Release 1.1  Run 61       Run 61
+                                workload     second       workload     second
+   ===========================  ===========  ===========  ===========  ===========
+   Top's own cells              26.88        29.72        20.09        21.42
+   Tiles                        44.54        56.73        43.20        55.62
+   SRAMs (estimate, leakage)    24.78        24.77        24.78        24.77
+   Block                        96.19        111.22       88.06        101.81
+   ===========================  ===========  ===========  ===========  ===========
+
+On the workload the tiles count eight times the tile's own run, and on the
+second basis each tile with its activity in the block. The top's own cells
+split by cell class as given in the following table (workload basis).
+
+.. table:: Top's own cells by cell class, workload, TT (mW)
+
+   ============  ===============  ===============
+   Class         Release 1.1      Run 61
+   ============  ===============  ===============
+   registers     8.51             8.68
+   clock tree    4.39             4.23
+   clock gates   0.02             0.02
+   repeaters     10.11 (40,152)   3.93 (10,133)
+   hold buffers  1.29 (4,979)     0.22 (1,793)
+   other logic   2.56             3.00
+   ============  ===============  ===============
+
+Of release 1.1's repeaters, 23,606 stood on the rarely switching
+coefficient copies and 8,456 on the transpose; most were the router's
+crosstalk cures on nets into or over the tiles, which the flow now leaves
+out. By net class, the feeder's registers and its 192-bit word to the
+south copy take 9.5 mW at release 1.1 and 6.8 mW in run 61, the transpose
+5.2 and 2.0 mW, the output registers 3.0 and 3.0 mW. In the tile, the
+adder tree takes 2.56 mW of its own run's 5.57 at release 1.1, the term
+select 1.48, and leakage 0.016 mW; in run 61 the tile takes 5.40 mW with
+6,647 of its cells at regular Vt.
+
 11 Views and rebuilding
 =======================
 

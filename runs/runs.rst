@@ -72,6 +72,16 @@ paths, the diagnosis and the fix.
    50    ffe_tile    release PASS    a43fded     +41    0      +4.9    0         0     1,865       r17_release_1_1_signed.rst
    50    ffe_top     release PASS    a43fded     +30    0      +9.0    .         0     45,219      r17_release_1_1_signed.rst
    51    both        CI passed       a43fded     .      .      .       .         .     .           r17_release_1_1_signed.rst
+   52    both        power, 2 bases  51773c2     .      .      .       .         .     .           r18_power.rst (96.19 mW)
+   53    ffe_top     global route    30eabff§    -344   .      .       .         .     .           r18_power.rst (repair variants)
+   54    ffe_top     hold ECO, GDS   30eabff§    +21    0      +12.0   37        0     42,390      r18_power.rst (90.64 mW)
+   55    ffe_top     hold ECO, GDS   30eabff§    +44    0      +10.3   51        0     42,356      r18_power.rst (90.64 mW)
+   56    both        hold ECO, GDS   3d7263c§    +1.6   0      +9.7    6         0     42,354      r18_power.rst (89.18 mW)
+   57    ffe_tile    part sign-off   3d7263c§    +27    0      +4.9    .         0     1,865       r18_power.rst (5.424 mW)
+   58    ffe_top     hold ECO, GDS   3d7263c§    +8.3   0      +11.7   8         0     42,113      r18_power.rst (88.17 mW)
+   59    ffe_top     hold ECO, GDS   3d7263c§    +2.7   0      +8.1    14        0     41,957      r18_power.rst (87.83 mW)
+   60    both        hold ECO, GDS   3d7263c§    +1.1   0      +12.0   10        0     42,042      r18_power.rst (not kept)
+   61    both        hold ECO, GDS   3d7263c§    +20    0      +8.1    15        0     41,990      r18_power.rst (88.06 mW)
    ====  ==========  ==============  ==========  =====  =====  ======  ========  ====  ==========  ===========================
 
 \* Run 10 ran on the RTL of commit 896a9ba with the flow of commit eae4ef8
@@ -86,6 +96,13 @@ with the floorplan variants that their record gives (bands, SRAM
 arrangement, transpose share); their slack and overflow are on the
 repaired global routes, with the overflow against M2 to M6 derated by a
 quarter, and the last column gives each die area in um2.
+
+§ Runs 53 to 61 ran in study folders on the working tree that became the
+commits named, each with the changes that its record gives; their slack is
+the flow's reading in the mission mode on extracted wires, their overflow
+the repaired global route's against the derated capacity, and the power in
+the last column the flow's report on the workload basis (run 53 is the
+global route's repair alone, on run 44's tree).
 
 ‡ Runs 42 and 43 ran on commit aba7ae3's flow (which gives run 38's
 layout) with the changes that their record gives (the clock tree held in
