@@ -229,6 +229,34 @@ buffers 0.22 (1,793) and other logic 3.00. By net class the feeder takes
 6.79 mW, the transpose 2.02 and the outputs 2.99. The tile's own run takes
 5.400 mW.
 
+Runs 62 to 64: the committed flow, and the tile's new release
+==============================================================
+
+Run 62 built both levels with ``make all`` at 8 threads from commit
+51773c2's flow in the working folder: the tile's netlist, DEF and GDS
+(``7b49da94``, ``4cca3309``, ``976bf0b7``) and the top's (``cf83ab16``,
+``317c370a``, ``f80525e2``) equal run 61's byte for byte.
+
+The tile changed, so it is a new tile release. Run 63 ran every group of
+the tile's sign-off but lock, macros, antenna, rebuilt, levels and faults
+with ``--record`` (-j4, 07:00 to 07:23), which wrote the new figures into
+``runs/signoff.csv``; run 64 then ran the tile's whole sign-off with the
+release bars (-j6, 07:27 to 07:41). Excerpt of run 64::
+
+    PASS  slack        30 of 30 items passed, 280 s
+    PASS  clocks       10 of 10 items passed, 609 s
+    PASS  power        3 of 3 items passed, 612 s
+    PASS  ir           2 of 2 items passed, 688 s
+    PASS  drc          3 of 3 items passed, 824 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS ffe_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+
+The tile now takes 5.383 mW on its workload (5.553 at release 1.1), with
+setup +26.7 ps at SS (+40.8), hold +4.7 ps at FF (+4.9), clock latency
+159.9 ps at SS (160.0), clock slew 21.1 ps and IR drop 0.109%. Counted as
+sign-off counts it, eight tiles now take 1.36 mW less.
+
 What limits the power now
 -------------------------
 
@@ -242,7 +270,9 @@ own 20.1 mW; the repeaters left serve timing and slew on the feeder's
 Not checked in these runs
 -------------------------
 
-Sign-off ran on run 56's tile only (run 57). Runs 54 to 61 were not run
-through DRC, and power is the flow's report, which matched sign-off on
+Sign-off ran on the tiles of runs 56 and 61 (runs 57, 63 and 64), and not
+yet on any top of these runs: the top's record, its sign-off with the
+release bars and release 1.2 are open. Runs 54 to 61 were not run through
+DRC at the top, and power is the flow's report, which matched sign-off on
 release 1.1 within 0.1%. Glitch power is left out, as in sign-off, and the
 SRAMs count with the specification's estimate on both bases.

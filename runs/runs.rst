@@ -82,6 +82,9 @@ paths, the diagnosis and the fix.
    59    ffe_top     hold ECO, GDS   3d7263c§    +2.7   0      +8.1    14        0     41,957      r18_power.rst (87.83 mW)
    60    both        hold ECO, GDS   3d7263c§    +1.1   0      +12.0   10        0     42,042      r18_power.rst (not kept)
    61    both        hold ECO, GDS   3d7263c§    +20    0      +8.1    15        0     41,990      r18_power.rst (88.06 mW)
+   62    both        GDS, rebuilt    51773c2     +20    0      +8.1    15        0     41,990      r18_power.rst (equal to 61)
+   63    ffe_tile    record          51773c2     +27    0      +4.7    0         0     1,865       r18_power.rst (5.383 mW)
+   64    ffe_tile    release PASS    51773c2     +27    0      +4.7    0         0     1,865       r18_power.rst
    ====  ==========  ==============  ==========  =====  =====  ======  ========  ====  ==========  ===========================
 
 \* Run 10 ran on the RTL of commit 896a9ba with the flow of commit eae4ef8
