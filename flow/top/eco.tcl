@@ -11,11 +11,16 @@
 # (commit 09134f8) the flow read +3.0 ps at FF, sign-off +0.7 ps, and the flat
 # timing of both levels (tests/check_flat_timing.tcl) -0.45 ps into capture
 # SRAM 2's write data. The SRAMs also have one typical view for every corner.
+# On run 61's layout the flow read +8.22 ps at FF into
+# u_capture.data_q[195] after the ECO at 8 ps, and sign-off +5.95 ps on
+# the same path (run 66), its capture clock 5 ps later: under the +6.1 ps
+# that the specification keeps at FF (section 12). The margin is 11 ps, so
+# that a gap of 3 ps leaves sign-off above +8 ps.
 
 set design_db $::env(FLOW_OUT)/vt.odb
 source flow/top/session.tcl
 
-set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : 8}]
+set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : 11}]
 
 # ---------------------------------------------------------------- Before
 # Worst hold at each corner and setup at SS, with the worst hold ends at SS
