@@ -16,16 +16,17 @@ codes in the serializer's slot order, nine cycles later. The block
 ``ffe_top`` holds eight hardened ``ffe_tile`` partitions and six SRAMs, and
 is delivered as a hard macro.
 
-Each figure below names the run that made it. Release 1.1 gives the top a
-smaller outline (438.48 x 219.24 um against 467.1 x 233.55 um at release
-1.0); the RTL and the tile are those of release 1.0 (commit 87db60f), and
-the tile's figures are those of its runs 15, 16 and 25. The top's figures
-come from its layout of run 44, built by ``make`` from the committed flow
-(its floorplan, placement and global routes are those of run 36) and again
-byte for byte in the release runs 46 and 50, and from the sign-off checks
-of runs 45, 46 and 50 on that layout (run 50 signed release 1.1 off with
-the release bars, and its figures equal run 46's); figures that name run
-36 or 37 are of things that run 44 did not change.
+Each figure below names the run that made it. Release 1.2 (commit
+57ef754, run 74) keeps the outline of release 1.1 (438.48 x 219.24 um
+against 467.1 x 233.55 um at release 1.0) and the RTL of release 1.0
+(commit 87db60f), and lowers the block's power. Its floorplan, pins,
+macro placements, supply straps and M7 columns are those of release 1.1,
+whose figures name runs 36, 37, 44 and 46; the figures of the layout's
+timing, clocks, IR drop and power name the runs on release 1.2's layout:
+the top of run 68, recorded by its sign-off checks in run 70 and signed
+off in run 74, and the tile release of runs 61 to 64 (its whole sign-off
+again in runs 69 and 74). Release 1.1's figures are given beside them
+where they changed.
 
 The outlines of both levels are given in the following table. The origin of
 each is its lower left corner at (0, 0).
@@ -219,12 +220,14 @@ measured drops are given in the following table, at a supply of 0.7 V.
    ============  =====  ==========================  ================================  =============
    Level         Share  VDD                         VSS                               Run
    ============  =====  ==========================  ================================  =============
-   ``ffe_tile``  0.4%   0.108% (0.76 mV)            0.110% (0.77 mV)                  25 (87db60f)
-   ``ffe_top``   1.6%   1.327% (9.29 mV), at        1.152% (8.06 mV), in the north    46 (on run 44's
-                        capture SRAM 0              band (x = 241 um)                 layout)
+   ``ffe_tile``  0.4%   0.107% (0.75 mV)            0.109% (0.76 mV)                  69 (tile release
+                                                                                      of run 63)
+   ``ffe_top``   1.6%   1.316% (9.21 mV), at        1.042% (7.30 mV), at capture      70 (on run 68's
+                        capture SRAM 0              SRAM 2                            layout)
    ============  =====  ==========================  ================================  =============
 
-The worst figures of the two levels add up to 1.44% on VDD, against 2%. A
+The worst figures of the two levels add up to 1.42% on VDD, against 2%
+(1.44% at release 1.1, with 1.327% and 1.152% at the top in run 46). A
 pad plan other than the grid above changes the top's figure, which must
 then be computed again. The drop around the SRAMs rests on their stated
 power (section 10) and is an estimate. At release 1.0, with 45 and 36 pads
@@ -245,7 +248,9 @@ none. M7 runs north to south, and so do the
 chip's routes in these columns.
 
 No wire, strap or pin of the block lies in these columns (routed layout of
-run 36; the M7 wires of run 44 read again from its DEF). The block's M7 straps stand in pairs, VSS and VDD 0.544 um wide and
+run 36; the M7 wires of run 44 read again from its DEF; on release 1.2's
+layout, run 68, a one-off read of its DEF found none of its 20,161 M7
+wire segments and 38,788 M6 to M7 vias in a column). The block's M7 straps stand in pairs, VSS and VDD 0.544 um wide and
 1 um apart, in the middle of the free part of every second period. The
 block's own M7 wires, its M7 serializer pins and ``clk`` lie between the
 columns.
@@ -253,7 +258,8 @@ columns.
 4.2 M8 and M9
 -------------
 
-The block routes no signal above M7 (routing checks of runs 37 and 46). M8 and M9
+The block routes no signal above M7 (routing checks of runs 37, 46, 70
+and 74). M8 and M9
 hold only its supply straps, which cover the whole outline at 1.6 um wide,
 with VDD and VSS alternating every 5 um, and leave gaps of 3.4 um between
 neighbouring straps. The floorplan keeps no M8 or M9 track for the chip and
@@ -281,8 +287,11 @@ an SRAM is idle.
 
 The insertion delay of each clock, as the mean arrival at its port
 registers, and the spread of the port registers about that mean are given
-in the following table (sign-off checks of run 45, on the release 1.1
-layout). The block has 1,375 main-clock and 103 ring-clock port registers.
+in the following table (sign-off checks of run 70, on the release 1.2
+layout). The block has 1,375 main-clock and 102 ring-clock port registers
+in functional mode. At release 1.1 (run 45) the main clock's mean was
+433.9, 341.2 and 288.4 ps, with the port registers within 27.4, 26.6 and
+25.5 ps.
 
 .. table:: Insertion delay and port registers
 
@@ -290,42 +299,47 @@ layout). The block has 1,375 main-clock and 103 ring-clock port registers.
    Corner                  ``clk`` mean   Port registers   ``ring_clk``   Port registers
                                           within           mean           within
    ======================  =============  ===============  =============  ===============
-   SS (0.63 V, 100 C)      433.9 ps       27.4 ps          140.2 ps       2.9 ps
-   TT (0.7 V, 25 C)        341.2 ps       26.6 ps          108.2 ps       2.6 ps
-   FF (0.77 V, 0 C)        288.4 ps       25.5 ps          89.9 ps        2.4 ps
+   SS (0.63 V, 100 C)      363.1 ps       16.6 ps          138.1 ps       1.0 ps
+   TT (0.7 V, 25 C)        279.6 ps       13.5 ps          104.0 ps       0.9 ps
+   FF (0.77 V, 0 C)        232.2 ps       13.0 ps          84.6 ps        1.0 ps
    ======================  =============  ===============  =============  ===============
 
 The sign-off bar for the port registers is 5% of the period, 44.4 ps for
 ``clk``, and the specification's target is 30 ps (Tradewind-FFE
 Specification, section 12). The clock slew at the register pins is at most
-38.0 ps at TT, against sign-off's 60 ps (run 45; 43.2 ps at release 1.0,
-run 17). The route stage first moves any register whose clock pin reads
-over 55 ps on the global routes to a nearer leaf of the same root: on this
-layout four feed registers that the repairs had put 100 to 130 um from
-their leaf buffer, which read up to 81.6 ps at TT without the move (runs 37
-and 44).
+25.6 ps at TT, against sign-off's 60 ps (run 70; 38.0 ps at release 1.1,
+run 45, and 43.2 ps at release 1.0, run 17). The route stage first moves
+any register whose clock pin reads over 55 ps on the global routes to a
+nearer leaf of the same root. On release 1.1's layout it moved four feed
+registers that the repairs after the tree had put 100 to 130 um from their
+leaf buffer (runs 37 and 44); release 1.2 repairs long wires before the
+tree, and no clocked pin reads over 55 ps on its global routes (run 68).
 
 The skew through the hierarchy is measured by the project's own check
 (``make check-skew``), which times every main-clock register of the block,
 the tiles' registers included, with the parasitics of both levels. Its
-figures on the layout of release 1.1 (run 46) are given in the following
-table, against a limit of 100 ps. The earliest register is a capture write
-register (``u_capture.data_q``) and the latest a north broadcast register;
-at release 1.0 the spread was 49.7 ps at SS.
+figures on the layout of release 1.2 (run 71) are given in the following
+table, against a limit of 100 ps. The earliest registers are tile
+registers (``u_tile_2`` at SS, ``u_tile_4`` at TT and FF) and the latest
+a south broadcast register (``u_coef.g_broadcast[3].terms_south_q``) at
+SS and TT and a feed register (``u_feeder.look_south_q``) at FF. The
+spread was 91.3 ps at SS at release 1.1 (run 46) and 49.7 ps at release
+1.0.
 
 .. table:: Clock skew through the hierarchy
 
    ======  =========  ==============  ============  ===========
    Corner  Registers  Earliest (ps)   Latest (ps)   Spread (ps)
    ======  =========  ==============  ============  ===========
-   SS      18,556     391.0           482.3         91.3
-   TT      18,556     294.8           369.1         74.4
-   FF      18,556     238.8           303.9         65.1
+   SS      18,556     333.6           372.0         38.4
+   TT      18,556     249.7           280.1         30.4
+   FF      18,556     198.5           228.7         30.2
    ======  =========  ==============  ============  ===========
 
 Inside the tile, the mean arrival at its port registers from its ``clk`` pin
-is 160.0 ps at SS, 115.9 ps at TT and 90.6 ps at FF, with the port registers
-within 4.7, 2.6 and 3.3 ps of it (sign-off of run 16, commit 29dabad).
+is 159.9 ps at SS, 115.8 ps at TT and 90.6 ps at FF, with the port registers
+within 4.8, 2.7 and 3.2 ps of it (sign-off of run 69, the tile release of
+run 63; 160.0, 115.9 and 90.6 ps at release 1.1).
 
 Both clocks carry 27 ps of setup and 8 ps of hold uncertainty, and every
 cell and net delay carries a derate of 5%, early and late.
@@ -470,26 +484,28 @@ at 1. In functional mode both are 0.
 The ASAP7 scan flop (SDFH) has only an inverted output, QN, so every flop
 inverts the chain. A chain of an odd number of flops delivers its input
 inverted at ``scan_out``, and one of an even number delivers it as shifted
-in. The chains of the routed layout of release 1.1, traced by ``make
-scan-top`` in run 46, are given in the following table.
+in. The chains of the routed layout of release 1.2, traced by ``make
+scan-top`` in run 74, are given in the following table; the stitch by
+location gave release 1.1 another split of the same counts.
 
 .. table:: Scan chains
 
    ================================  ============  ======  ============
    Chains                            Clock         Flops   ``scan_out``
    ================================  ============  ======  ============
-   0, 1, 2, 3, 6, 8, 9, 10, 11, 14   ``clk``       1,159   Inverted
-   4, 5, 7, 12, 13, 15               ``clk``       1,160   As shifted
+   0, 1, 2, 3, 5, 6, 7, 9, 11, 14    ``clk``       1,159   Inverted
+   4, 8, 10, 12, 13, 15              ``clk``       1,160   As shifted
    16                                ``ring_clk``  196     As shifted
    ================================  ============  ======  ============
 
 The chains hold no lock-up latches, and the block has no latch (structure
-check of run 46). Every step of a chain, the step from a
+checks of runs 46 and 74). Every step of a chain, the step from a
 tile's last flop to the top's first included, is a timed path whose hold
 the block's repair meets with the scan controls free. The worst hold in
-shift mode is +9.0 ps at FF and the worst setup +5,451.1 ps at SS (run 46).
-The routed block shifts a pattern through all 17 chains before and after
-one capture cycle (``make scan-top`` in run 46, 35 passed and 0 failed).
+shift mode is +9.3 ps at FF and the worst setup +5,474.6 ps at SS (run 74;
++9.0 and +5,451.1 ps at release 1.1, run 46). The routed block shifts a
+pattern through all 17 chains before and after one capture cycle (``make
+scan-top`` in run 74, 35 passed and 0 failed).
 
 9 SRAM timing model
 ===================
@@ -506,93 +522,113 @@ clock pins, their power (section 10) and the IR drop around them
 (section 3).
 
 The block's GDS holds no layout for the SRAMs. Its fakeram_256x64 and
-fakeram7_256x256 cells are empty (GDS of run 46), and the block's DRC and
-LVS took them as their LEF pins (run 46). The chip must supply the
+fakeram7_256x256 cells are empty (GDS of runs 46 and 74), and the block's
+DRC and LVS took them as their LEF pins (runs 46 and 74). The chip must supply the
 memories' layout for these cells and time the block again with their real
 views.
 
 10 Power
 ========
 
-The block takes 96.2 mW at TT in the ``workload`` run of its testbench
+The block takes 87.98 mW at TT in the ``workload`` run of its testbench
 (4,700 ns, ``clk`` at 888 ps and ``ring_clk`` at 10 ns, functional mode),
-sign-off checks of run 46 on the release 1.1 layout. Its parts are given in
-the following table.
+sign-off checks of run 70 on the release 1.2 layout; the specification
+holds it to at most 90.0 mW (section 12). Its parts are given in the
+following table, with release 1.1's (run 46) beside them.
 
 .. table:: Power at the workload, TT
 
-   ====================  ==========  ================================================================
-   Part                  Power (mW)  Basis
-   ====================  ==========  ================================================================
-   Eight tiles           44.42       8 x 5.553 mW, each tile counted with its own run (run 46)
-   Six SRAMs             24.77       24.0 as the specification counts them (2 mW a pattern SRAM,
-                                     6 mW a capture SRAM) and 0.77 of leakage from their Liberty
-   Top's own cells       26.97       Clock 4.42, sequential 8.52, combinational 14.03
-   Total                 96.17
-   ====================  ==========  ================================================================
+   ====================  ===========  ===========  ==========================================================
+   Part                  Release 1.1  Release 1.2  Basis
+                         (mW)         (mW)
+   ====================  ===========  ===========  ==========================================================
+   Eight tiles           44.42        43.06        8 x the tile's own run (5.553 and 5.383 mW)
+   Six SRAMs             24.77        24.78        24.0 as the specification counts them (2 mW a pattern
+                                                   SRAM, 6 mW a capture SRAM) and their Liberty leakage
+   Top's own cells       26.97        20.14        Clock 4.42 and 4.25, sequential 8.52 and 8.68,
+                                                   combinational 14.03 and 7.21
+   Total                 96.17        87.98
+   ====================  ===========  ===========  ==========================================================
 
-The top's own cells take 6.2 mW more than at release 1.0 (20.80 mW, run
-25): the repair on the derated global routes of the new outline buffered
-6,344 long wires with 15,866 buffers (runs 32 and 36). The 69.2 mW of the
-tiles and SRAMs is an estimate. Each tile counts with the power of its own
-sign-off run (5.553 mW at TT, runs 25, 38 and 46), whose
-``workload`` run copies the activity of tile 0 under the block's workload,
-rather than with its activity in the block. Under the block's own bench at
-``u_tile_0`` the tile took 5.639 mW (run 16), 1.5% more. The SRAMs count
-with the specification's figures and their Liberty leakage, although their
-clocks are off in this workload. The switching activity comes from a
-simulation without cell delays, so glitch power is left out.
+The top's own cells take 6.83 mW less than at release 1.1. On the smaller
+outline of release 1.1 the repair on the derated global routes buffered
+6,344 long wires with 15,866 buffers (runs 32 and 36), most of them the
+router's crosstalk cures on nets into and over the tiles (run 53). Release
+1.2's flow leaves those cures out, repairs long wires on derated global
+routes before the clock tree and only setup and hold after it, pads hold
+with regular-Vt buffers and delay cells, keeps the active wires to M4 to
+M7, and moves cells off the critical paths to regular Vt at both levels
+with the clock network, clock gates and port paths kept at low Vt (runs 54
+to 64). The tile takes 5.383 mW against 5.553.
+
+The 67.84 mW of the tiles and SRAMs is an estimate. Each tile counts with
+the power of its own sign-off run, whose ``workload`` run copies the
+activity of tile 0 under the block's workload, rather than with its
+activity in the block; with that activity the eight tiles take 44.04 mW by
+the flow's power report (run 76), 2% more. The SRAMs count with the
+specification's figures and their Liberty leakage, although their clocks
+are off in this workload. The switching activity comes from a simulation
+without cell delays, so glitch power is left out.
 
 The workload is light: taps c(+4) to c(+11) stay 0 and the codes stay
 within about 100 to 156. A second basis (``make power-second``) trains all
 16 taps to a long-reach shape with every tap non-zero, drives random PAM4
 data and full-swing codes, and leaves capture and pattern off
-(``tb/ffe_power_tb.sv``, run record of runs 52 to 62). Both bases are
-computed by the flow's power report on gate-level activity of the routed
-netlists, each level's parasitics extracted from its DEF, with the SRAMs
-at the same estimate; on the workload it gives the block 96.19 mW against
-sign-off's 96.17. The two bases are given in the following table, for
-release 1.1 and for the layout that the flow now builds toward release 1.2
-(run 61), which is not yet signed off.
+(``tb/ffe_power_tb.sv``). Both bases are computed by the flow's power
+report on gate-level activity of the routed netlists, each level's
+parasitics extracted from its DEF, with the SRAMs at the same estimate; on
+the workload it gives the block 96.19 mW at release 1.1 against sign-off's
+96.17 (run 52), and 88.07 mW at release 1.2 against sign-off's 87.98 (run
+76). The two bases are given in the following table.
 
 .. table:: Power on two bases, TT (mW)
 
    ===========================  ===========  ===========  ===========  ===========
-   Part                         Release 1.1  Release 1.1  Run 61       Run 61
+   Part                         Release 1.1  Release 1.1  Release 1.2  Release 1.2
                                 workload     second       workload     second
    ===========================  ===========  ===========  ===========  ===========
-   Top's own cells              26.88        29.72        20.09        21.42
+   Top's own cells              26.88        29.72        20.09        21.43
    Tiles                        44.54        56.73        43.20        55.62
    SRAMs (estimate, leakage)    24.78        24.77        24.78        24.77
-   Block                        96.19        111.22       88.06        101.81
+   Block                        96.19        111.22       88.07        101.83
    ===========================  ===========  ===========  ===========  ===========
 
 On the workload the tiles count eight times the tile's own run, and on the
 second basis each tile with its activity in the block. The top's own cells
-split by cell class as given in the following table (workload basis).
+split by cell class as given in the following table (workload basis;
+release 1.1 in run 52, release 1.2 in run 76).
 
 .. table:: Top's own cells by cell class, workload, TT (mW)
 
    ============  ===============  ===============
-   Class         Release 1.1      Run 61
+   Class         Release 1.1      Release 1.2
    ============  ===============  ===============
    registers     8.51             8.68
    clock tree    4.39             4.23
    clock gates   0.02             0.02
    repeaters     10.11 (40,152)   3.93 (10,133)
-   hold buffers  1.29 (4,979)     0.22 (1,793)
+   hold buffers  1.29 (4,979)     0.24 (1,946)
    other logic   2.56             3.00
    ============  ===============  ===============
 
 Of release 1.1's repeaters, 23,606 stood on the rarely switching
-coefficient copies and 8,456 on the transpose; most were the router's
-crosstalk cures on nets into or over the tiles, which the flow now leaves
-out. By net class, the feeder's registers and its 192-bit word to the
-south copy take 9.5 mW at release 1.1 and 6.8 mW in run 61, the transpose
-5.2 and 2.0 mW, the output registers 3.0 and 3.0 mW. In the tile, the
-adder tree takes 2.56 mW of its own run's 5.57 at release 1.1, the term
-select 1.48, and leakage 0.016 mW; in run 61 the tile takes 5.40 mW with
-6,647 of its cells at regular Vt.
+coefficient copies and 8,456 on the transpose. By net class, the feeder's
+registers and its 192-bit word to the south copy take 9.5 mW at release
+1.1 and 6.8 mW at release 1.2, the transpose 5.2 and 2.0 mW, the output
+registers 3.0 and 3.0 mW, the coefficient copies 1.1 mW at release 1.2.
+On the second basis the top's own cells take 21.43 mW at release 1.2, the
+transpose 3.0 mW of it and the repeaters 5.1 mW. In the tile's own run the
+adder tree takes 2.49 mW of 5.40 at release 1.2 (2.56 of 5.57 at release
+1.1), the term select 1.4 and leakage 0.009 mW, with 6,647 of its cells at
+regular Vt.
+
+What limits the power now is the tiles' filter work (43.06 mW, of which
+the adder tree and the term select are most) and the SRAMs' estimate
+(24.78 mW); of the top's own 20.14 mW, the registers (8.7 mW, of which the
+1,152 output registers and the feeder's registers take new data every
+cycle) and the clock tree (4.2 mW) are most. The repeaters of the active
+wires are sized by the stock slew and length repairs, not for their
+activity.
 
 11 Views and rebuilding
 =======================
@@ -649,4 +685,10 @@ run that signed release 1.1 off (run 50, commit a43fded, the same layout
 under the limits that hold the release 1.1 outline) gave the same files
 byte for byte: ``make signoff`` took 2 hours 12 minutes at 11 jobs, the
 tile's build and sign-off 11 minutes of it and the top's sign-off 1 hour
-51 minutes, and ``make handoff`` 2 minutes.
+51 minutes, and ``make handoff`` 2 minutes. The release run of release 1.2
+(run 74, commit 57ef754) did the same on a new machine: the tile's
+netlist, DEF and GDS equalled those of the tile release of runs 61 to 65,
+and the top's those of run 68, byte for byte. ``make signoff`` took 1 hour
+15 minutes at 10 jobs, the tile's build and sign-off 5 minutes of it, the
+top's build 12 minutes and its sign-off 58; ``make handoff`` took 43
+seconds.

@@ -482,7 +482,7 @@ flow's extraction, sign-off's and the flat timing of both levels read the
 same hold ends a few picoseconds apart. The tile is repaired to 5 ps after
 the clock tree and after routing, since a tile register's hold reads 4 to
 6 ps worse in flat timing than in the tile alone. The top is routed with a
-2 ps margin and then brought to 8 ps by the hold ECO on the routed database.
+2 ps margin and then brought to 11 ps by the hold ECO on the routed database.
 On the first routed top the three readings of its worst hold end spread
 over 3.5 ps (flow +3.0 ps, sign-off +0.7 ps, flat timing -0.45 ps at FF into
 a capture SRAM's write data), and the SRAMs have one typical view for every
@@ -492,7 +492,14 @@ later change may take either lower. On the outline of release 1.1 the
 hold ECO repairs the mission mode as well as the scan controls free, and
 the top reads +9.0 ps at FF at sign-off and +5.8 ps in flat timing (runs
 37 and 38, and again with the clock-leaf move of the route stage in runs 45
-and 46).
+and 46). On the layout of release 1.2 the ECO at 8 ps left sign-off at
++5.95 ps at FF, its capture clock 5 ps later than the flow's (run 66), so
+the ECO works to 11 ps: sign-off reads +9.3 ps and flat timing +5.3 ps
+(runs 70 and 71).
+
+The block takes at most 90.0 mW at TT on the sign-off workload from
+release 1.2 on, each tile counted with its own run and the SRAMs as above;
+it took 96.17 mW at release 1.1 and 89.995 mW at release 1.0.
 
 13 RTL freeze
 =============

@@ -85,6 +85,21 @@ paths, the diagnosis and the fix.
    62    both        GDS, rebuilt    51773c2     +20    0      +8.1    15        0     41,990      r18_power.rst (equal to 61)
    63    ffe_tile    record          51773c2     +27    0      +4.7    0         0     1,865       r18_power.rst (5.383 mW)
    64    ffe_tile    release PASS    51773c2     +27    0      +4.7    0         0     1,865       r18_power.rst
+   65    both        GDS, rebuilt    ec367d2     +20    0      +8.1    15        0     41,990      r19_release_1_2.rst (new machine)
+   66    ffe_top     record          ec367d2     +24    0      +5.9    0         0     41,990      r19_release_1_2.rst (partial; hold short)
+   67    ffe_top     DRC, seed 1     ec367d2     .      .      .       .         0     .           r19_release_1_2.rst (run 65's GDS)
+   68    ffe_top     hold ECO, GDS   8ba5e31     +20    0      +11.1   15        0     41,998      r19_release_1_2.rst (ECO at 11 ps)
+   69    ffe_tile    release PASS    8ba5e31     +27    0      +4.7    0         0     1,865       r19_release_1_2.rst
+   70    ffe_top     record          8ba5e31     +14    0      +9.3    0         0     41,998      r19_release_1_2.rst (partial; 87.98 mW)
+   71    both        own checks      8ba5e31     +14    0      +5.3    .         .     .           r19_release_1_2.rst (flat timing)
+   72    ffe_top     DRC, seed 1     8ba5e31     .      .      .       .         0     .           r19_release_1_2.rst
+   73    ffe_top     DRC, seed 2     8ba5e31     .      .      .       .         0     .           r19_release_1_2.rst
+   74    both        release PASS    57ef754     +14    0      +9.3    0         0     41,998      r19_release_1_2.rst (release 1.2)
+   75    both        CI              57ef754     .      .      .       .         .     .           r19_release_1_2.rst
+   76    both        power           8ba5e31     .      .      .       .         .     .           r19_release_1_2.rst (88.07 mW)
+   77    ffe_top     DRC, seed 3     8ba5e31     .      .      .       .         0     .           r19_release_1_2.rst
+   78    ffe_top     DRC, seed 4     8ba5e31     .      .      .       .         0     .           r19_release_1_2.rst
+   79    ffe_top     DRC, seed 5     8ba5e31     .      .      .       .         0     .           r19_release_1_2.rst
    ====  ==========  ==============  ==========  =====  =====  ======  ========  ====  ==========  ===========================
 
 \* Run 10 ran on the RTL of commit 896a9ba with the flow of commit eae4ef8
