@@ -430,9 +430,9 @@ The ports behave as the following table gives.
    ===================================  ==========================================================
    ``trn_req_ready``                    0 from edge r+1, 1 again from edge q+5
    ``trn_sts_valid``, ``trn_sts_data``  A request taken on edge r+1 gets its status on edge r+4
-   ``ser_data``                         Not defined until edge q+15, at most 19 cycles after
-                                        ``rst_n`` rises, then computed from the preset taps until
-                                        the first commit
+   ``ser_data``                         Not defined from edge r+6 until edge q+15, at most 19
+                                        cycles after ``rst_n`` rises, then computed from the
+                                        preset taps until the first commit
    ``ring_in_ready``                    0 from edge r+1, 1 again from edge q+5 of the ring clock
    ``ring_out_valid``                   0 while the ring node is reset, which discards a packet
                                         that it holds

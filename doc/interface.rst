@@ -137,14 +137,18 @@ executed in the main clock domain, and its response leaves on
 ``ring_out_data`` with OP 2, HOP 0, the request's TAG and ADDRESS, and the
 STATUS of the access. The response's data word is the read data, or 0 for a
 write or a failed access. A reserved OP with HOP 0 is answered with ERROR and
-is not executed, and with HOP not 0 it is forwarded like a read or write.
+is not executed. The ring node answers it itself, so it neither meets a main
+reset nor takes the RESET answer of section 7. A reserved OP with HOP not 0
+is forwarded like a read or write.
 
 A word offered on ``ring_out_data`` stays unchanged while ``ring_out_valid``
 is 1 and ``ring_out_ready`` is 0. Between packets, while ``ring_out_valid`` is
 0, ``ring_out_data`` keeps the last word sent, so the port does not toggle. The node holds one packet at a time. ``ring_in_ready`` is 0 from the second
 word of a packet until that packet has left the node as a forwarded packet or
 as the second word of its response, so a second packet waits at the upstream
-node. Packets leave in the order in which they arrived.
+node. Packets leave in the order in which they arrived. At the rated clocks
+the response header is offered at most 8 ring cycles after the ring edge that
+takes the access's data word.
 
 .. table:: Response status
 
@@ -152,7 +156,7 @@ node. Packets leave in the order in which they arrived.
    Code    Name    Meaning
    ======  ======  ========================================================
    0       OK      The access was done
-   1       ERROR   Unknown address, a write to a read-only register, a read of a write-only one, a reserved OP, or a refused command value
+   1       ERROR   Unknown address, a write to a read-only register, a read of a write-only one, a reserved OP, or a COMMAND write with both capture bits set
    2       BUSY    The resource is in use (section 6); nothing was done
    3       RESET   The main domain was in reset during the access (section 7)
    ======  ======  ========================================================
@@ -162,7 +166,8 @@ node. Packets leave in the order in which they arrived.
 
 The registers are 32 bits wide and sit in the main clock domain. A field
 narrower than 32 bits reads with zeros above it, and a signed field reads
-sign-extended.
+sign-extended. Write data above a register's fields, and bits 31:5 of
+COMMAND, are ignored.
 
 .. table:: Register map
 
@@ -204,13 +209,15 @@ windows span that boundary see input symbols of both.
 COMMAND bits act when written as 1 and read as nothing, since the register is
 write-only. The bits of one write act in this order: APPLY and PRESET in the
 same cycle, then COMMIT, which commits the pending set as APPLY and PRESET
-left it, then the capture bit. A write with both capture bits set ends with
-ERROR and does nothing, and a write answered BUSY does nothing at all. A
-write of COMMIT with CAPTURE_AT_COMMIT captures from the commit that it
-makes itself. Where an access meets both an ERROR and a BUSY condition, the
-answer is ERROR. APPLY and PRESET wait until the training engine is
-idle, so the response to such a write comes after the engine's current
-request, at most four cycles later.
+left it, then the capture bit. In a write with APPLY or PRESET, COMMIT and
+the capture bit act two edges after APPLY or PRESET, so a frame commit on the
+edge between commits the new set and is not captured. A write with both
+capture bits set ends with ERROR and does nothing, and a write answered BUSY
+does nothing at all. A write of COMMIT with CAPTURE_AT_COMMIT captures from
+the commit that it makes itself. Where an access meets both an ERROR and a
+BUSY condition, the answer is ERROR. APPLY and PRESET wait until the
+training engine is idle, so the response to such a write comes after the
+engine's current request, at most four cycles later.
 
 .. table:: COMMAND bits
 
@@ -220,12 +227,14 @@ request, at most four cycles later.
    0     APPLY               Copies the shadow's ring taps and both limits into the pending set and the limits in force
    1     PRESET              Loads the preset into c(-3) to c(+1) of the pending set
    2     COMMIT              Commits the pending set at the next word
-   3     CAPTURE_NOW         Starts a capture at the next output word
+   3     CAPTURE_NOW         Starts a capture with the output word launched on the edge after the write acts. With COMMIT, seven words of the old set come first.
    4     CAPTURE_AT_COMMIT   Arms a capture that starts with the first word of the next commit
    ====  ==================  =========================================================
 
-STATUS.CAPTURE reads 0 idle, 1 armed, 2 running and 3 done. STATUS.ENGINE_BUSY
-is 1 while a training request is being evaluated.
+STATUS.CAPTURE reads 0 idle, 1 armed, 2 running and 3 done. A read of STATUS
+executed on edges a+1 to a+3 of a training request (Tradewind-FFE
+Specification, section 5) returns ENGINE_BUSY 1, and one executed with no
+request in the engine returns 0.
 
 A write of PAT_DATA_HI stores ``{PAT_DATA_HI, PAT_DATA_LO}`` at word
 PAT_ADDR[7:0] of pattern memory PAT_ADDR[9:8], then increments PAT_ADDR[7:0]
@@ -259,6 +268,7 @@ The outcome of each meeting of two requests is fixed below.
    Ring write of pattern memory while SOURCE = 3   BUSY. The memory and PAT_ADDR are unchanged.
    Write of PAT_LEN while SOURCE = 3               BUSY. PAT_LEN is unchanged.
    CTRL write to SOURCE = 3 while a pattern write  Order is free. Each ring access completes before the next starts, so the two never overlap.
+   CAP_DATA read while STATUS.CAPTURE is 0         OK, with the memory's contents, undefined before the first capture.
    CAP_DATA read while STATUS.CAPTURE is 1 or 2    BUSY. CAP_ADDR is unchanged.
    Capture start while STATUS.CAPTURE is 1 or 2    BUSY. The capture in progress goes on.
    Capture start during a read-back                Allowed. The captured words are overwritten, and later CAP_DATA reads are BUSY until the capture is done.
@@ -285,13 +295,13 @@ at 1, both synchronizers pass their reset pin straight through.
    ================  ==================================================================================
    Reset             Effect
    ================  ==================================================================================
-   ``rst_n``         Clears the datapath control, the pending, broadcast and active sets to the preset, the limits and shadow to their reset values, the registers, the training engine and capture control. A training request taken before ``trn_req_ready`` fell gets its status before the engine resets. Ring accesses that meet the reset, and the first access after it, are answered with RESET, and a write so answered may or may not have taken effect. The ring node keeps running.
+   ``rst_n``         Clears the datapath control, the pending, broadcast and active sets to the preset, the limits and shadow to their reset values, the registers, the training engine and capture control. The pattern and capture memories keep their contents. A training request taken before ``trn_req_ready`` fell gets its status before the engine resets. Ring accesses that meet the reset, and the first access that reaches the main domain after it, are answered with RESET, and a write so answered may or may not have taken effect. The ring node keeps running.
    ``ring_rst_n``    Returns the ring node to idle and discards a packet that it holds, including a partly received packet and a response not yet sent. An access already passed to the main domain still completes there. The ring master must restart after a ring reset, which it shares. The main domain keeps running.
    ================  ==================================================================================
 
-``ser_data`` is not defined until edge q+15, ten words after the logic
-leaves reset, which is at most 19 cycles after ``rst_n`` rises. From then on every word is computed from the preset until the first
-commit.
+``ser_data`` is not defined from edge r+6 until edge q+15, ten words after
+the logic leaves reset, which is at most 19 cycles after ``rst_n`` rises.
+From then on every word is computed from the preset until the first commit.
 
 The first cycle after ``trn_req_ready`` rises accepts a request normally. The
 first ring packet after ``ring_in_ready`` rises is taken normally. The first

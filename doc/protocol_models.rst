@@ -271,10 +271,11 @@ models check them as listed.
   apply or ring preset when it fires, so no later ring access can overtake
   them at any clock ratio.
 * The main reset also resets the shadow to the preset taps and reset limits.
-* The ``trn_req_ready`` stall while an apply or ring preset waits is not
-  needed. With ``COMMAND_STALL`` false the pipeline model passes with the
-  same state count, because an apply waiting at the next acceptance goes
-  first on that edge.
+* The RTL keeps the ``trn_req_ready`` stall of the Tradewind-FFE Interface
+  Specification, section 6, while an apply or ring preset waits. The
+  pipeline model also passes without it. With ``COMMAND_STALL`` false it
+  passes with the same state count, because an apply waiting at the next
+  acceptance goes first on that edge.
 
 
 4 Running the models

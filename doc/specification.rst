@@ -184,7 +184,9 @@ refused with SWING when S_cur <= SWING_MAX < S_new, or when
 S_cur > SWING_MAX and S_new > S_cur. It is refused with EYE when
 E_new < EYE_MIN <= E_cur, or when E_cur < EYE_MIN and E_new < E_cur. A
 limit that the current set already breaks therefore refuses only steps that
-move further past it, so training recovers after the ring tightens a limit.
+move further past it. Where every step that leaves one broken limit breaks
+the other, every request that changes a tap is refused until the ring changes
+a limit.
 
 A ring APPLY copies the shadow's ring taps, c(-4) and c(+2) to c(TAPS-5), and
 both limits into the pending set and the limits in force in one cycle. A ring
@@ -212,14 +214,14 @@ a transfer, and a request already raised always completes on the main side.
 The main side answers whenever its synchronized request toggle differs from
 its acknowledge toggle. Out of reset it executes the access and then writes
 the response register and copies the toggle in one cycle. While the main
-domain is in reset (the core reset of the Interface Specification, section 7)
-it executes nothing, and writes the status RESET into the response register
-and copies the toggle in one cycle. A completion that finds the toggles equal
-does nothing, so one request is never answered twice. The response register
-changes only on a cycle in which the acknowledge toggle changes, so a
-response already returned is never altered under the ring side. A main reset
-of four cycles, shorter than one ring cycle, is handled the same way, whether
-the ring side sees it or not.
+domain is in reset (edges r+5 to q+4 of the Interface Specification,
+section 7) it executes nothing, and writes the status RESET into the response
+register and copies the toggle in one cycle. A completion that finds the
+toggles equal does nothing, so one request is never answered twice. The
+response register changes only on a cycle in which the acknowledge toggle
+changes, so a response already returned is never altered under the ring side.
+A main reset of four cycles, shorter than one ring cycle, is handled the same
+way, whether the ring side sees it or not.
 
 An access that is executed and answered before the main reset reaches the
 bridge is answered OK, and the reset then clears its effect. A main reset also clears the shadow and the registers, which the ring would
@@ -235,9 +237,9 @@ after it), and each RESET tells it to write its settings again.
 Three capture memories of 256 words by 256 bits record the codes of 256
 consecutive output words, 768 bits a word. Capture memory k records slots
 32k to 32k+31, so each holds the south band's slots nearest to it. A capture
-starts at the next output word after CAPTURE_NOW, or with the first output
-word of the next commit after CAPTURE_AT_COMMIT. The ring reads the words back
-by CAP_ADDR and CAP_DATA once the capture is done.
+is started by CAPTURE_NOW or CAPTURE_AT_COMMIT, with the first word that the
+Interface Specification, section 5, gives. The ring reads the words back by
+CAP_ADDR and CAP_DATA once the capture is done.
 
 8 Clocks, resets and modes
 ==========================
