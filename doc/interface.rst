@@ -104,8 +104,9 @@ refused as a whole.
 
 The checks run in the order RESERVED, RANGE, SWING, EYE, and the first that
 fails gives the result. UPDATED includes a request in which every command is
-hold. A preset is never refused, and a request with PRESET set gives PRESET
-whatever its commands hold.
+hold. A request with PRESET set ignores its commands, is refused with SWING
+or EYE by the rules of the Specification, section 5, and otherwise gives
+PRESET.
 
 MASK marks the taps whose value the request changed for UPDATED and PRESET,
 the taps with command 11 for RESERVED, the taps that would leave -128 to 127

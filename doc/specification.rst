@@ -142,6 +142,9 @@ terms of the set last committed, and each tile's active set is a copy of it.
 
 The commit strobe for word j is registered on edge 2 when word j carries
 ``pcs_frame`` and CTRL.FRAME_COMMIT is 1, or when a ring COMMIT is waiting.
+CTRL.FRAME_COMMIT is taken with word j on edge 0, as SOURCE and PRECODE are,
+so a CTRL write judges every frame wholly under the old or wholly under the
+new setting.
 On edge 3 the north and south copies of the committed set (8 bits a tap) take
 the pending set as it stands before that edge, and the north and south copies
 of the strobe are registered. On edge 4 each broadcast register takes the
@@ -187,6 +190,12 @@ limit that the current set already breaks therefore refuses only steps that
 move further past it. Where every step that leaves one broken limit breaks
 the other, every request that changes a tap is refused until the ring changes
 a limit.
+
+A request with PRESET set takes the preset as its candidate and ignores its
+commands, so RESERVED and RANGE never apply to it. SWING and EYE judge it as
+they judge a step. The engine forms the preset's S and E changes from the
+pending set's magnitudes beside those of the set, so a preset takes the same
+four edges.
 
 A ring APPLY copies the shadow's ring taps, c(-4) and c(+2) to c(TAPS-5), and
 both limits into the pending set and the limits in force in one cycle. A ring

@@ -341,12 +341,14 @@ def train(request, pending, swing_max=SWING_MAX_INIT, eye_min=EYE_MIN_INIT,
     pending = list(pending)
     trained = range(FIRST_TRAINED, FIRST_TRAINED + TRAINED_TAPS)
 
-    # Preset, never refused
+    # Preset, with its commands ignored and the limits checked as for a step
     if fields.preset:
-        candidate = list(pending)
-        for j in trained:
-            candidate[j] = PRESET_MAIN if j == PRE_CURSORS else 0
+        candidate = ring_preset(pending)
         mask = sum(1 << i for i, j in enumerate(trained) if candidate[j] != pending[j])
+        if swing_refused(swing(pending), swing(candidate), swing_max):
+            return make_status(SWING, mask, fields.tag), pending
+        if eye_refused(eye(pending, eye_bits), eye(candidate, eye_bits), eye_min):
+            return make_status(EYE, mask, fields.tag), pending
         return make_status(PRESET, mask, fields.tag), candidate
 
     # Reserved command

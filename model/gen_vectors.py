@@ -220,7 +220,7 @@ def training_cases():
     case("preset with reserved commands", "PRESET", trained, 0x7FF)
     case("preset from the preset set", "PRESET", tap_set(), request(0, preset=1))
     case("preset changes c(+1) only", "PRESET", tap_set(p1=1, p5=-9), request(0, preset=1))
-    case("preset under broken limits", "PRESET", tap_set(c0=40, m1=-30),
+    case("preset under broken limits", "SWING", tap_set(c0=40, m1=-30),
          request(0, preset=1), (50, 100))
 
     # Swing limit

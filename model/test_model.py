@@ -259,11 +259,27 @@ class TrainingTest(unittest.TestCase):
         self.assertEqual(m.eye(taps), -5888)
         self.assertEqual(m.swing(taps), 2048)
 
-    def test_preset_never_refused(self):
+    def test_preset_ignores_commands(self):
         taps = taps_with({-4: 3, -3: 5, 0: 40, 1: -2, 3: 7})
         for req in (m.make_request(preset=1), 0x7FF, 0x400 | 0x3FF):
-            after = self.check(taps, req, "PRESET", 0b11001, swing_max=0, eye_min=8191)
+            after = self.check(taps, req, "PRESET", 0b11001)
             self.assertEqual(after, taps_with({-4: 3, 3: 7}))
+
+    def test_preset_limits(self):
+        taps = taps_with({0: 80, 2: 40})
+        self.assertEqual(m.swing(taps), 120)
+        after = self.check(taps, m.make_request(preset=1), "SWING", 0b01000, swing_max=120)
+        self.assertEqual(after, taps)
+        self.check(taps, m.make_request(preset=1), "PRESET", 0b01000, swing_max=136)
+
+        taps = taps_with({0: 110, 2: 40})
+        self.assertEqual(m.eye(taps), -10)
+        after = self.check(taps, m.make_request(preset=1), "EYE", 0b01000, eye_min=-10)
+        self.assertEqual(after, taps)
+
+        taps = taps_with({-4: 3, -3: 5, 0: 40, 1: -2, 3: 7})
+        self.check(taps, m.make_request(preset=1), "SWING", 0b11001, swing_max=0)
+        self.check(taps, m.make_request(preset=1), "PRESET", 0b11001, swing_max=106)
 
     def test_check_order(self):
         taps = taps_with({0: 90, -1: -15, 1: -15, -3: 127})

@@ -9,8 +9,7 @@ module ffe_coef
   input  logic                                  scan_en,
 
   // Commit requests
-  input  logic                                  frame_e1,
-  input  logic                                  cfg_frame_commit,
+  input  logic                                  frame_commit_e1,
   input  logic                                  ring_commit,
 
   // Writes from the training engine and the ring
@@ -168,7 +167,7 @@ module ffe_coef
     if (rst)
       coef_commit_q <= 1'b0;
     else
-      coef_commit_q <= (frame_e1 & cfg_frame_commit) | ring_commit;
+      coef_commit_q <= frame_commit_e1 | ring_commit;
   end
 
   assign commit_e2 = coef_commit_q;

@@ -10,8 +10,9 @@ module ffe_feeder
   input  logic                        pcs_frame,
   input  logic [1:0]                  cfg_source,
   input  logic                        cfg_precode,
+  input  logic                        cfg_frame_commit,
   input  logic [2*SYMBOLS-1:0]        pattern_word,
-  output logic                        frame_e1,
+  output logic                        frame_commit_e1,
   output logic [TILES*2*WINDOW-1:0]   win_data
 );
 
@@ -36,20 +37,23 @@ module ffe_feeder
     frame_q <= pcs_frame;
   end
 
-  // The source and precoder setting of a word are taken with the word, so
-  // that the pattern sequencer, which reads on this edge, and the select
-  // agree on the word where the source changes.
+  // The CTRL fields of a word are taken with the word, so that the pattern
+  // sequencer, which reads on this edge, the select and the frame commit
+  // agree on the word where CTRL changes.
   logic [1:0] source_in_q;
   logic       precode_in_q;
+  logic       frame_commit_in_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      source_in_q  <= SOURCE_PCS;
-      precode_in_q <= 1'b0;
+      source_in_q       <= SOURCE_PCS;
+      precode_in_q      <= 1'b0;
+      frame_commit_in_q <= 1'b0;
     end
     else begin
-      source_in_q  <= cfg_source;
-      precode_in_q <= cfg_precode;
+      source_in_q       <= cfg_source;
+      precode_in_q      <= cfg_precode;
+      frame_commit_in_q <= cfg_frame_commit;
     end
   end
 
@@ -102,7 +106,7 @@ module ffe_feeder
       map_q <= alternate;
   end
 
-  // Source, precoder memory and frame of the word in map_q
+  // Source, precoder memory and frame commit of the word in map_q
   logic [1:0] source_q;
   logic       precode_q;
   logic [1:0] carry_q;
@@ -112,15 +116,15 @@ module ffe_feeder
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      source_q  <= SOURCE_PCS;
-      precode_q <= 1'b0;
-      carry_q   <= 2'd0;
-      frame_e1  <= 1'b0;
+      source_q        <= SOURCE_PCS;
+      precode_q       <= 1'b0;
+      carry_q         <= 2'd0;
+      frame_commit_e1 <= 1'b0;
     end
     else begin
-      source_q  <= source_in_q;
-      precode_q <= precode_in_q;
-      frame_e1  <= frame_q;
+      source_q        <= source_in_q;
+      precode_q       <= precode_in_q;
+      frame_commit_e1 <= frame_q & frame_commit_in_q;
       if (precode_in_q && precode_q)
         carry_q <= last_symbol;
       else

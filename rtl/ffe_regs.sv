@@ -335,7 +335,12 @@ module ffe_regs
                   eye_min_q <= command_data[EYE_W-1:0];
                 end
                 ADDR_PAT_LEN: begin
-                  pat_len_q <= command_data[7:0];
+                  if (cfg_source == SOURCE_PATTERN) begin
+                    command_status <= STATUS_BUSY;
+                  end
+                  else begin
+                    pat_len_q <= command_data[7:0];
+                  end
                 end
                 ADDR_PAT_ADDR: begin
                   pat_addr_q <= command_data[9:0];

@@ -70,19 +70,20 @@ module ffe_top
   logic                        cfg_frame_commit;
   logic [7:0]                  cfg_pat_len;
   logic [2*SYMBOLS-1:0]        pattern_word;
-  logic                        frame_e1;
+  logic                        frame_commit_e1;
   logic [TILES*2*WINDOW-1:0]   win_data;
 
   ffe_feeder u_feeder (
-    .clk          (clk),
-    .rst          (rst_core),
-    .pcs_data     (pcs_data),
-    .pcs_frame    (pcs_frame),
-    .cfg_source   (cfg_source),
-    .cfg_precode  (cfg_precode),
-    .pattern_word (pattern_word),
-    .frame_e1     (frame_e1),
-    .win_data     (win_data)
+    .clk              (clk),
+    .rst              (rst_core),
+    .pcs_data         (pcs_data),
+    .pcs_frame        (pcs_frame),
+    .cfg_source       (cfg_source),
+    .cfg_precode      (cfg_precode),
+    .cfg_frame_commit (cfg_frame_commit),
+    .pattern_word     (pattern_word),
+    .frame_commit_e1  (frame_commit_e1),
+    .win_data         (win_data)
   );
 
   logic                        pat_wr_valid;
@@ -129,8 +130,7 @@ module ffe_top
     .clk               (clk),
     .rst               (rst_core),
     .scan_en           (scan_en),
-    .frame_e1          (frame_e1),
-    .cfg_frame_commit  (cfg_frame_commit),
+    .frame_commit_e1   (frame_commit_e1),
     .ring_commit       (ring_commit),
     .trained_load      (trained_load),
     .trained_taps      (trained_taps),

@@ -152,11 +152,58 @@ module ffe_training
     eye_margin_q     <= ROOM_W'(main_q) - outer_q - {outer_q[ROOM_W-2:0], 1'b0} - eye_room;
   end
 
+  // Figures of a preset, current with those of the set. Its S and E are
+  // fixed, so each check needs only a sign here.
+  function automatic int preset_magnitude(int j);
+    return (preset_tap(j) < 0) ? -int'(preset_tap(j)) : int'(preset_tap(j));
+  endfunction
+
+  function automatic int preset_swing();
+    int sum;
+    sum = 0;
+    for (int index = 0; index < TRAINED; index++)
+      sum = sum + preset_magnitude(TRAIN_FIRST + index);
+    return sum;
+  endfunction
+
+  function automatic int preset_eye();
+    int eye;
+    eye = int'(preset_tap(MAIN_TAP));
+    for (int index = 0; index < TRAINED; index++)
+      if (TRAIN_FIRST + index != MAIN_TAP)
+        eye = eye - 3 * preset_magnitude(TRAIN_FIRST + index);
+    return eye;
+  endfunction
+
+  localparam logic signed [ROOM_W-1:0] PRESET_SWING = ROOM_W'(preset_swing());
+  localparam logic signed [ROOM_W-1:0] PRESET_EYE   = ROOM_W'(preset_eye());
+
+  logic signed [ROOM_W-1:0] preset_swing_after;
+  logic signed [ROOM_W-1:0] preset_eye_after;
+  logic signed [ROOM_W-1:0] swing_now;
+  logic signed [ROOM_W-1:0] eye_now;
+  logic                     preset_swing_over_q;
+  logic                     preset_eye_under_q;
+  logic                     preset_swing_up_q;
+  logic                     preset_eye_down_q;
+
+  assign preset_swing_after = PRESET_SWING - swing_room;
+  assign preset_eye_after   = PRESET_EYE - eye_room;
+  assign swing_now          = outer_q + main_magnitude_q;
+  assign eye_now            = ROOM_W'(main_q) - outer_q - {outer_q[ROOM_W-2:0], 1'b0};
+
+  always_ff @(posedge clk) begin
+    preset_swing_over_q <= preset_swing_after > 0;
+    preset_eye_under_q  <= preset_eye_after < 0;
+    preset_swing_up_q   <= swing_now < PRESET_SWING;
+    preset_eye_down_q   <= eye_now > PRESET_EYE;
+  end
+
   // ---------------------------------------------------------------------------
   // Candidate and steps of |c| (edge a+1)
   // ---------------------------------------------------------------------------
   // A step moves |c| by one: up for an increment from c >= 0 or a decrement
-  // from c <= 0, down otherwise. A preset is never refused, so it needs none.
+  // from c <= 0, down otherwise. A preset ignores the commands.
   logic                  preset;
   logic [TRAINED-1:0]    reserved_mask;
   logic [TRAINED-1:0]    outside_mask;
@@ -191,8 +238,8 @@ module ffe_training
         next = current;
 
       // Masks
-      reserved_mask[index] = command == COMMAND_RESERVED;
-      outside_mask[index]  = (increment && current == 8'sd127) || (decrement && current == -8'sd128);
+      reserved_mask[index] = !preset && command == COMMAND_RESERVED;
+      outside_mask[index]  = !preset && ((increment && current == 8'sd127) || (decrement && current == -8'sd128));
       changed_mask[index]  = preset ? next != current : command != COMMAND_HOLD;
       grow_mask[index]     = (increment && current >= 8'sd0) || (decrement && current <= 8'sd0);
       shrink_mask[index]   = (increment && current < 8'sd0) || (decrement && current > 8'sd0);
@@ -273,7 +320,7 @@ module ffe_training
   // ---------------------------------------------------------------------------
   // With X = S - SWING_MAX and Y = E - EYE_MIN of the current set and dS, dE
   // the changes: SWING when X <= 0 < X + dS, or X > 0 and dS > 0; EYE when
-  // X + dE < 0 <= Y, or Y < 0 and dE < 0.
+  // Y + dE < 0 <= Y, or Y < 0 and dE < 0. A preset takes its own figures.
   logic signed [ROOM_W-1:0] swing_excess;
   logic signed [ROOM_W-1:0] eye_margin;
   logic signed [ROOM_W-1:0] swing_after;
@@ -290,8 +337,17 @@ module ffe_training
   assign swing_after   = swing_excess + ROOM_W'(swing_change);
   assign eye_after     = eye_margin + ROOM_W'(eye_change);
 
-  assign swing_refused = (swing_excess <= 0) ? swing_after > 0 : swing_change > 0;
-  assign eye_refused   = (eye_margin >= 0) ? eye_after < 0 : eye_change < 0;
+  logic step_swing_refused;
+  logic step_eye_refused;
+  logic preset_swing_refused;
+  logic preset_eye_refused;
+
+  assign step_swing_refused   = (swing_excess <= 0) ? swing_after > 0 : swing_change > 0;
+  assign step_eye_refused     = (eye_margin >= 0) ? eye_after < 0 : eye_change < 0;
+  assign preset_swing_refused = (swing_excess <= 0) ? preset_swing_over_q : preset_swing_up_q;
+  assign preset_eye_refused   = (eye_margin >= 0) ? preset_eye_under_q : preset_eye_down_q;
+  assign swing_refused        = preset_step_q ? preset_swing_refused : step_swing_refused;
+  assign eye_refused          = preset_step_q ? preset_eye_refused : step_eye_refused;
 
   // The first check that fails gives the result
   logic [2:0]         result;
@@ -300,12 +356,7 @@ module ffe_training
 
   always_comb begin
     accept = 1'b0;
-    if (preset_step_q) begin
-      result = RESULT_PRESET;
-      mask   = changed_step_q;
-      accept = 1'b1;
-    end
-    else if (|reserved_step_q) begin
+    if (|reserved_step_q) begin
       result = RESULT_RESERVED;
       mask   = reserved_step_q;
     end
@@ -322,7 +373,7 @@ module ffe_training
       mask   = changed_step_q;
     end
     else begin
-      result = RESULT_UPDATED;
+      result = preset_step_q ? RESULT_PRESET : RESULT_UPDATED;
       mask   = changed_step_q;
       accept = 1'b1;
     end
