@@ -61,9 +61,10 @@ bench-top:
 	$(SIGNOFF) run signoff/ffe_top.toml --only lock,design,bench
 
 # ---------------------------------------------------------------- Early sign-off of each level
-early: place-tile synth-top
+# Both levels are judged on their placed DEFs, with taps and scan chains.
+early: place-tile place-top
 	$(SIGNOFF) run signoff/ffe_tile.toml --early build/tile/place.def
-	$(SIGNOFF) run signoff/ffe_top.toml --early build/top/synth/ffe_top.v
+	$(SIGNOFF) run signoff/ffe_top.toml --early $(TOP_BUILD)/place.def
 
 # ---------------------------------------------------------------- Whole sign-off of each level
 # One whole run at a time: the top's run follows the tile's.

@@ -36,10 +36,12 @@ step fourstate  make fourstate
 step tile-place make place-tile
 step tile-equiv make equiv-tile
 
+# Top through placement
+step top-place  make place-top
+
 # Constraints of every level
 step tile-early signoff run signoff/ffe_tile.toml --early build/tile/place.def --out build/ci/tile_early
-step top-synth  make synth-top
-step top-early  signoff run signoff/ffe_top.toml --early build/top/synth/ffe_top.v --out build/ci/top_early
+step top-early  signoff run signoff/ffe_top.toml --early build/top/place.def --out build/ci/top_early
 
 # Floorplan and scan targets
 step floorplan  make check-floorplan

@@ -81,7 +81,7 @@ check_placement -verbose
 
 # ---------------------------------------------------------------- Checks
 read_constraints constraints/ffe_top_func.sdc
-if {[catch check_constrained message]} { puts "cts: $message" }
+check_constrained
 check_supplies
 
 # ---------------------------------------------------------------- Reports

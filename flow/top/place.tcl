@@ -7,7 +7,13 @@ source flow/common.tcl
 source flow/top/views.tcl
 source flow/top/active_nets.tcl
 
-read_sdc constraints/ffe_top_func.sdc
+read_constraints constraints/ffe_top_func.sdc
+
+# The macros and supply pins are checked as the floorplan gives them. Nothing
+# here moves a macro, and the global connection of the transpose step would
+# join an open supply pin to its net only after the grid was built without it.
+check_macros
+check_supplies
 
 # The repairs buffer for the slew and load limits of the constraints and for
 # timing alone. The router's crosstalk cures, which no limit asks for,
@@ -64,6 +70,10 @@ estimate_parasitics -global_routing
 repair_design
 detailed_placement
 check_placement
+
+# ---------------------------------------------------------------- Checks
+check_constrained
+check_supplies
 
 write_db  $out/place.odb
 write_def $out/place.def
