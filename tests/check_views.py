@@ -42,7 +42,8 @@ class ViewError(Exception):
 
 # ---------------------------------------------------------------- LEF reading
 def read_lef(path, macro):
-    """Origin, size and {pin: (direction, [(layer, box in nm)])} of one macro."""
+    """Origin, size, {pin: (direction, [(layer, box in nm)])} and the
+    obstructions [(layer, box in nm)] of one macro."""
     words = []
     for line in Path(path).read_text().splitlines():
         words += line.split("#", 1)[0].split()
@@ -56,7 +57,7 @@ def read_lef(path, macro):
     if found is None:
         raise ViewError(f"{path}: no MACRO {macro}")
 
-    origin, size, pins = (0, 0), None, {}
+    origin, size, pins, obstructions = (0, 0), None, {}, []
     at = found
     while at < len(words):
         word = words[at]
@@ -72,16 +73,35 @@ def read_lef(path, macro):
             name = words[at + 1]
             at, pins[name] = lef_pin(words, at + 2, name, path)
         elif word == "OBS":
-            while words[at] != "END":
-                at += 1
-            at += 1
+            at, obstructions = lef_obstructions(words, at + 1, path)
         else:
             at += 1
     else:
         raise ViewError(f"{path}: MACRO {macro} has no END")
     if size is None:
         raise ViewError(f"{path}: MACRO {macro} has no SIZE")
-    return origin, size, pins
+    return origin, size, pins, obstructions
+
+
+def lef_obstructions(words, at, path):
+    shapes, layer = [], None
+    while at < len(words):
+        word = words[at]
+        if word == "END":
+            return at + 1, shapes
+        if word == "LAYER" and words[at + 2] == ";":
+            layer = words[at + 1]
+            at += 3
+        elif word == "RECT" and layer is not None:
+            if words[at + 1] == "MASK":
+                at += 2
+            if words[at + 5] != ";":
+                raise ViewError(f"{path}: unparsed OBS rectangle on {layer}: {' '.join(words[at:at + 6])}")
+            shapes.append((layer, tuple(nm(value) for value in words[at + 1:at + 5])))
+            at += 6
+        else:
+            raise ViewError(f"{path}: OBS holds '{' '.join(words[at:at + 4])}', which this check does not read")
+    raise ViewError(f"{path}: OBS has no END")
 
 
 def lef_pin(words, at, name, path):
@@ -205,10 +225,49 @@ def def_pin(words, path):
     return name, (direction, shapes)
 
 
+def read_blockages(path):
+    """Die box and the routing blockages [(layer, box in nm)] of a DEF."""
+    units, die, blockages = None, None, []
+    inside, statement = False, []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if not inside:
+                if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                    units = int(words[3])
+                elif words[0] == "DIEAREA":
+                    die = tuple(int(word) for word in words if re.fullmatch(r"-?\d+", word))
+                elif words[0] == "BLOCKAGES":
+                    inside = True
+                elif words[0] in ("SPECIALNETS", "NETS"):
+                    break
+                continue
+            if words[:2] == ["END", "BLOCKAGES"]:
+                break
+            statement += words
+            if statement[-1] != ";":
+                continue
+            if statement[:2] == ["-", "LAYER"]:
+                layer = statement[2]
+                if "POLYGON" in statement:
+                    raise ViewError(f"{path}: a blockage on {layer} is a polygon, which this check does not read")
+                for at in [index for index, word in enumerate(statement) if word == "RECT"]:
+                    numbers = [statement[index] for index in (at + 2, at + 3, at + 6, at + 7)]
+                    blockages.append((layer, tuple(int(number) for number in numbers)))
+            statement = []
+    if units is None or die is None or len(die) != 4:
+        raise ViewError(f"{path}: no UNITS or rectangular DIEAREA")
+    scale = 1000 / units
+    die = tuple(round(value * scale) for value in die)
+    return die, [(layer, tuple(round(value * scale) for value in box)) for layer, box in blockages]
+
+
 # ---------------------------------------------------------------- LEF against DEF
-def check_abstract(lef_path, def_path):
+def check_abstract(lef_path, def_path, column_layer=None):
     design, die, def_pins = read_def(def_path)
-    origin, size, lef_pins = read_lef(lef_path, design)
+    origin, size, lef_pins, obstructions = read_lef(lef_path, design)
     faults = []
 
     width, height = die[2] - die[0], die[3] - die[1]
@@ -240,7 +299,35 @@ def check_abstract(lef_path, def_path):
 
     print(f"check_views: abstract {lef_path} against {def_path}")
     print(f"  outline {size[0] / 1000:g} x {size[1] / 1000:g} um, {len(lef_pins)} LEF pins, {len(def_pins)} DEF ports")
+    if column_layer:
+        faults += check_columns(def_path, column_layer, origin, lef_pins, obstructions)
     return report("abstract", faults)
+
+
+def check_columns(def_path, layer, origin, lef_pins, obstructions):
+    """Faults for every shape of the abstract on the layer that overlaps one
+    of the chip's columns, the DEF's blockages on it over the full height."""
+    die, blockages = read_blockages(def_path)
+    columns = sorted((box[0] - die[0], box[2] - die[0]) for other, box in blockages
+                     if other == layer and box[1] <= die[1] and box[3] >= die[3])
+    if not columns:
+        return [f"columns: no {layer} blockage over the full height in {def_path}, so the columns are unknown"]
+
+    shapes = [("OBS", box) for other, box in obstructions if other == layer]
+    shapes += [(f"pin {name}", box) for name, (_, pin_shapes) in lef_pins.items()
+               for other, box in pin_shapes if other == layer]
+    faults = []
+    for owner, box in shapes:
+        x0, x1 = box[0] + origin[0], box[2] + origin[0]
+        for index, (left, right) in enumerate(columns):
+            if min(x1, right) > max(x0, left):
+                faults.append(f"{layer} {owner} shape x = {x0 / 1000:g} to {x1 / 1000:g}, "
+                              f"y = {(box[1] + origin[1]) / 1000:g} to {(box[3] + origin[1]) / 1000:g} um "
+                              f"overlaps column {index} (x = {left / 1000:g} to {right / 1000:g} um)")
+    kept = sum(right - left for left, right in columns)
+    print(f"  {len(columns)} {layer} columns from the DEF's blockages, {kept / 1000:g} um wide in all; "
+          f"{len(shapes)} {layer} shapes in the abstract, {len(faults)} overlaps")
+    return faults
 
 
 def compare_shapes(abstract, placed):
@@ -538,6 +625,8 @@ def main():
     abstract = checks.add_parser("abstract", help="LEF against the routed DEF")
     abstract.add_argument("--lef", required=True)
     abstract.add_argument("--def", dest="def_file", required=True)
+    abstract.add_argument("--columns", metavar="LAYER",
+                          help="layer of the chip's columns, read from the DEF's blockages over the full height")
 
     stub = checks.add_parser("stub", help="black-box stub against the RTL's ports")
     stub.add_argument("--stub", required=True)
@@ -570,7 +659,7 @@ def main():
 
     try:
         if args.check == "abstract":
-            passed = check_abstract(args.lef, args.def_file)
+            passed = check_abstract(args.lef, args.def_file, args.columns)
         elif args.check == "stub":
             passed = check_stub(args.stub, args.design)
         else:

@@ -42,11 +42,11 @@ doc-views:
 # can run beside a sign-off. Every check of a level runs, and the target
 # fails after them if any failed.
 # The timing check runs VIEWS_JOBS sessions side by side, one thread each.
-# $(call views_check,LEVEL,DEF,TIMING_ARGS)
+# $(call views_check,LEVEL,DEF,TIMING_ARGS,ABSTRACT_ARGS)
 views_check = \
 	@mkdir -p $(VIEWS_OUT); \
 	status=0; \
-	$(PYTHON) tests/check_views.py abstract --lef $(VIEWS_HANDOFF)/ffe_$(1)/ffe_$(1).lef --def $(2) || status=1; \
+	$(PYTHON) tests/check_views.py abstract --lef $(VIEWS_HANDOFF)/ffe_$(1)/ffe_$(1).lef --def $(2) $(4) || status=1; \
 	$(PYTHON) tests/check_views.py stub --stub $(VIEWS_HANDOFF)/ffe_$(1)/ffe_$(1)_stub.v \
 		--design designs/ffe_$(1).json || status=1; \
 	$(MEASURE) -o $(VIEWS_OUT)/timing_$(1).usage $(PYTHON) tests/check_views.py timing --level $(1) \
@@ -68,9 +68,12 @@ check-views-tile:
 VIEWS_TOP_SKIP := --skip-ports rst_n ring_rst_n \
 	--skip-reason 'asynchronous resets, bounded to the synchronizer first stage inside the block'
 
+# The top's abstract must leave the chip's M7 columns open: no shape of it
+# may overlap an M7 blockage of the routed DEF that spans the full height.
 check-views-top:
 	$(call views_check,top,$(VIEWS_TOP_DEF), \
-		--top-netlist $(VIEWS_TOP)/ffe_top.v --top-spef '$(VIEWS_TOP)/ffe_top_{corner}.spef' $(VIEWS_TOP_SKIP))
+		--top-netlist $(VIEWS_TOP)/ffe_top.v --top-spef '$(VIEWS_TOP)/ffe_top_{corner}.spef' $(VIEWS_TOP_SKIP), \
+		--columns M7)
 
 # The top's check follows the tile's even when that fails.
 check-views:

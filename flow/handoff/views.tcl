@@ -31,8 +31,22 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 write_timing_model -library_name ffe_top_$corner -cell_name ffe_top $out/ffe_top_$corner.lib
 
 # The abstract is written shape by shape, and M1 to M6 are then closed over
-# the whole outline (lef_obstructions.py), so that the M7 tracks kept free for
-# the chip stay open.
+# the whole outline (lef_obstructions.py). The writer also gives the block's
+# routing obstructions as shapes, so the floorplan's M7 columns (its M7
+# obstructions over the full height) are taken out of this session's block
+# first, which leaves them open to the chip. The session writes no database.
 if {$corner eq "SS"} {
+    set block [ord::get_db_block]
+    set die   [$block getDieArea]
+    set columns 0
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq "M7" && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+            odb::dbObstruction_destroy $obstruction
+            incr columns
+        }
+    }
+    if {$columns == 0} { error "views: no M7 column obstruction in the block" }
+    puts "views: $columns M7 columns left open in the abstract"
     write_abstract_lef $::env(HANDOFF_WORK)/ffe_top_shapes.lef
 }
