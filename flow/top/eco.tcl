@@ -46,6 +46,41 @@ tool_step extract {extract_parasitics -ext_model_file $platform_dir/rcx_patterns
 set before [hold_reading before $reports]
 set count_before [llength [[ord::get_db_block] getInsts]]
 
+# ---------------------------------------------------------------- Port buffers
+# The setup repairs of the placement and clock-tree stages remove buffers,
+# those behind input ports among them, so an input can come to drive logic
+# directly. Each such input gets a buffer again beside its pin, and the hold
+# repair below places and routes it with the hold cells. The clocks have
+# their trees, and the scan controls are constants by case analysis in both
+# modes.
+set skipped_ports {scan_en scan_mode}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend skipped_ports [get_full_name $source]
+    }
+}
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $skipped_ports} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {!$bare} continue
+    set pin [$bterm getBBox]
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set location [list [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $units}] \
+                       [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $units}]]
+    lappend port_buffers [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+        -location $location -buffer_name port_buffer -net_name port_net]
+    puts "eco: buffer after input [$bterm getName]"
+}
+if {[llength $port_buffers]} {
+    detailed_placement
+    check_placement
+}
+
 # ---------------------------------------------------------------- Repair
 # First with the scan controls free, which covers the shift paths, then with
 # the mission mode's case analysis: on the release 1.1 outline the mission
