@@ -75,9 +75,9 @@ The findings and their coverage are listed in the following table.
    DR-14  serious   An outline taken with placed timing within 5% of the period could not   An outline is taken only with WNS of at least 0 and TNS 0 at SS on repaired   floorplan study, runs 28 to 35 (placed and repaired global-
                     close with the RTL frozen: release 1.0 lost 46.9 ps from placement to   global routes, or a placed WNS of at least +47 ps                             route slack of each outline)
                     repaired global routes
-   DR-15  serious   The work order let the hold margins of section 12 fall with an          The margins stay at least +6.1 ps at FF at the top and +3.0 ps in flat        release 1.2, run 74: sign-off hold +9.3 ps at FF, flat hold
+   DR-15  serious   The work order let the hold margins of section 12 fall with an          The margins stay at least +6.1 ps at FF at the top and +3.0 ps in flat        release 1.3, runs 94 and 96: sign-off hold +4.3 ps at FF,
                     explanation, while the SRAM write-data paths that set them are the      timing; a miss is listed with its figure
-                    ones that a new outline moves                                                                                                                         +5.3 ps, with the ECO at 11 ps (run 66 read +5.95 at 8 ps)
+                    ones that a new outline moves                                                                                                                         flat hold +2.8 ps, both listed as misses (release 1.2: +9.3 and +5.3)
    DR-16  serious   Moving "long-wire repair" ahead of the tree missed the repair that      A derated global route with its repair runs before the tree; after it only    runs 55 and 61: skew through the hierarchy 38.4 ps at SS,
                     added the buffers: the 15,866 buffers come from the repair on the       setup and hold repair and the clock-leaf move remain. The buffers were the    no clocked pin over 55 ps on the global routes
                     derated global routes after the tree                                    router's crosstalk cures, now left out (run 53)

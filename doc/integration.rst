@@ -16,17 +16,17 @@ codes in the serializer's slot order, nine cycles later. The block
 ``ffe_top`` holds eight hardened ``ffe_tile`` partitions and six SRAMs, and
 is delivered as a hard macro.
 
-Each figure below names the run that made it. Release 1.2 (commit
-57ef754, run 74) keeps the outline of release 1.1 (438.48 x 219.24 um
-against 467.1 x 233.55 um at release 1.0) and the RTL of release 1.0
-(commit 87db60f), and lowers the block's power. Its floorplan, pins,
-macro placements, supply straps and M7 columns are those of release 1.1,
-whose figures name runs 36, 37, 44 and 46; the figures of the layout's
-timing, clocks, IR drop and power name the runs on release 1.2's layout:
-the top of run 68, recorded by its sign-off checks in run 70 and signed
-off in run 74, and the tile release of runs 61 to 64 (its whole sign-off
-again in runs 69 and 74). Release 1.1's figures are given beside them
-where they changed.
+Each figure below names the run that made it. Release 1.3 (commit
+0b274de, run 95) keeps the outline of release 1.1 (438.48 x 219.24 um
+against 467.1 x 233.55 um at release 1.0) and the flow and tile of release
+1.2, with the RTL of commit 64935bd. Its floorplan, pins, macro placements,
+supply straps and M7 columns are those of release 1.1, whose figures name
+runs 36, 37, 44 and 46. The figures of the top's timing, clocks, IR drop
+and power name the runs on release 1.3's layout: the top of run 93,
+recorded by its sign-off checks in run 94 and signed off in run 95, with
+the own checks of run 96. The tile is the tile release of runs 61 to 64
+(its whole sign-off again in runs 69, 88 and 95). Release 1.2's figures
+(commit 57ef754, runs 68 to 76) are given beside them where they changed.
 
 The outlines of both levels are given in the following table. The origin of
 each is its lower left corner at (0, 0).
@@ -222,7 +222,7 @@ measured drops are given in the following table, at a supply of 0.7 V.
    ============  =====  ==========================  ================================  =============
    ``ffe_tile``  0.4%   0.107% (0.75 mV)            0.109% (0.76 mV)                  69 (tile release
                                                                                       of run 63)
-   ``ffe_top``   1.6%   1.316% (9.21 mV), at        1.042% (7.30 mV), at capture      70 (on run 68's
+   ``ffe_top``   1.6%   1.316% (9.21 mV), at        1.041% (7.29 mV), at capture      94 (on run 93's
                         capture SRAM 0              SRAM 2                            layout)
    ============  =====  ==========================  ================================  =============
 
@@ -253,7 +253,8 @@ layout, run 68, a one-off read of its DEF found none of its 20,161 M7
 wire segments and 38,788 M6 to M7 vias in a column). The block's M7 straps stand in pairs, VSS and VDD 0.544 um wide and
 1 um apart, in the middle of the free part of every second period. The
 block's own M7 wires, its M7 serializer pins and ``clk`` lie between the
-columns.
+columns. The hand-off abstract gives the columns no obstruction, and
+``make check-views`` fails on any M7 shape of the abstract inside one.
 
 4.2 M8 and M9
 -------------
@@ -287,11 +288,11 @@ an SRAM is idle.
 
 The insertion delay of each clock, as the mean arrival at its port
 registers, and the spread of the port registers about that mean are given
-in the following table (sign-off checks of run 70, on the release 1.2
+in the following table (sign-off checks of run 94, on the release 1.3
 layout). The block has 1,375 main-clock and 102 ring-clock port registers
-in functional mode. At release 1.1 (run 45) the main clock's mean was
-433.9, 341.2 and 288.4 ps, with the port registers within 27.4, 26.6 and
-25.5 ps.
+in functional mode. At release 1.2 (run 70) the main clock's mean was
+363.1, 279.6 and 232.2 ps, with the port registers within 16.6, 13.5 and
+13.0 ps.
 
 .. table:: Insertion delay and port registers
 
@@ -299,16 +300,16 @@ in functional mode. At release 1.1 (run 45) the main clock's mean was
    Corner                  ``clk`` mean   Port registers   ``ring_clk``   Port registers
                                           within           mean           within
    ======================  =============  ===============  =============  ===============
-   SS (0.63 V, 100 C)      363.1 ps       16.6 ps          138.1 ps       1.0 ps
-   TT (0.7 V, 25 C)        279.6 ps       13.5 ps          104.0 ps       0.9 ps
-   FF (0.77 V, 0 C)        232.2 ps       13.0 ps          84.6 ps        1.0 ps
+   SS (0.63 V, 100 C)      358.3 ps       10.3 ps          152.0 ps       1.7 ps
+   TT (0.7 V, 25 C)        271.7 ps       9.6 ps           116.8 ps       1.6 ps
+   FF (0.77 V, 0 C)        222.7 ps       9.9 ps           96.3 ps        1.6 ps
    ======================  =============  ===============  =============  ===============
 
 The sign-off bar for the port registers is 5% of the period, 44.4 ps for
 ``clk``, and the specification's target is 30 ps (Tradewind-FFE
 Specification, section 12). The clock slew at the register pins is at most
-25.6 ps at TT, against sign-off's 60 ps (run 70; 38.0 ps at release 1.1,
-run 45, and 43.2 ps at release 1.0, run 17). The route stage first moves
+33.5 ps at TT, against sign-off's 60 ps (run 94; 25.6 ps at release 1.2,
+run 70, and 38.0 ps at release 1.1, run 45). The route stage first moves
 any register whose clock pin reads over 55 ps on the global routes to a
 nearer leaf of the same root. On release 1.1's layout it moved four feed
 registers that the repairs after the tree had put 100 to 130 um from their
@@ -318,22 +319,21 @@ tree, and no clocked pin reads over 55 ps on its global routes (run 68).
 The skew through the hierarchy is measured by the project's own check
 (``make check-skew``), which times every main-clock register of the block,
 the tiles' registers included, with the parasitics of both levels. Its
-figures on the layout of release 1.2 (run 71) are given in the following
-table, against a limit of 100 ps. The earliest registers are tile
-registers (``u_tile_2`` at SS, ``u_tile_4`` at TT and FF) and the latest
-a south broadcast register (``u_coef.g_broadcast[3].terms_south_q``) at
-SS and TT and a feed register (``u_feeder.look_south_q``) at FF. The
-spread was 91.3 ps at SS at release 1.1 (run 46) and 49.7 ps at release
-1.0.
+figures on the layout of release 1.3 (run 96) are given in the following
+table, against a limit of 100 ps. The earliest clock pin is capture SRAM
+1's at SS and a tile register (``u_tile_6``) at TT and FF, and the latest
+a capture write-word register (``u_capture.write_word_q[7]``) at every
+corner. The spread was 38.4 ps at SS at release 1.2 (run 71) and 91.3 ps
+at release 1.1 (run 46).
 
 .. table:: Clock skew through the hierarchy
 
    ======  =========  ==============  ============  ===========
    Corner  Registers  Earliest (ps)   Latest (ps)   Spread (ps)
    ======  =========  ==============  ============  ===========
-   SS      18,556     333.6           372.0         38.4
-   TT      18,556     249.7           280.1         30.4
-   FF      18,556     198.5           228.7         30.2
+   SS      18,561     336.4           360.2         23.9
+   TT      18,561     248.0           272.9         24.9
+   FF      18,561     194.4           222.3         27.9
    ======  =========  ==============  ============  ===========
 
 Inside the tile, the mean arrival at its port registers from its ``clk`` pin
@@ -499,13 +499,13 @@ location gave release 1.1 another split of the same counts.
    ================================  ============  ======  ============
 
 The chains hold no lock-up latches, and the block has no latch (structure
-checks of runs 46 and 74). Every step of a chain, the step from a
+checks of runs 46, 74 and 94). Every step of a chain, the step from a
 tile's last flop to the top's first included, is a timed path whose hold
 the block's repair meets with the scan controls free. The worst hold in
-shift mode is +9.3 ps at FF and the worst setup +5,474.6 ps at SS (run 74;
-+9.0 and +5,451.1 ps at release 1.1, run 46). The routed block shifts a
+shift mode is +4.3 ps at FF and the worst setup +5,475.1 ps at SS (run 94;
++9.3 and +5,474.6 ps at release 1.2, run 74). The routed block shifts a
 pattern through all 17 chains before and after one capture cycle (``make
-scan-top`` in run 74, 35 passed and 0 failed).
+scan-top`` in run 96, 35 passed and 0 failed).
 
 9 SRAM timing model
 ===================
@@ -530,25 +530,29 @@ views.
 10 Power
 ========
 
-The block takes 87.98 mW at TT in the ``workload`` run of its testbench
+The block takes 87.27 mW at TT in the ``workload`` run of its testbench
 (4,700 ns, ``clk`` at 888 ps and ``ring_clk`` at 10 ns, functional mode),
-sign-off checks of run 70 on the release 1.2 layout; the specification
+sign-off checks of run 94 on the release 1.3 layout; the specification
 holds it to at most 90.0 mW (section 12). Its parts are given in the
-following table, with release 1.1's (run 46) beside them.
+following table, with release 1.1's (run 46) and release 1.2's (run 70)
+beside them.
 
 .. table:: Power at the workload, TT
 
-   ====================  ===========  ===========  ==========================================================
-   Part                  Release 1.1  Release 1.2  Basis
-                         (mW)         (mW)
-   ====================  ===========  ===========  ==========================================================
-   Eight tiles           44.42        43.06        8 x the tile's own run (5.553 and 5.383 mW)
-   Six SRAMs             24.77        24.78        24.0 as the specification counts them (2 mW a pattern
-                                                   SRAM, 6 mW a capture SRAM) and their Liberty leakage
-   Top's own cells       26.97        20.14        Clock 4.42 and 4.25, sequential 8.52 and 8.68,
-                                                   combinational 14.03 and 7.21
-   Total                 96.17        87.98
-   ====================  ===========  ===========  ==========================================================
+   ====================  ===========  ===========  ===========  ==============================================
+   Part                  Release 1.1  Release 1.2  Release 1.3  Basis
+                         (mW)         (mW)         (mW)
+   ====================  ===========  ===========  ===========  ==============================================
+   Eight tiles           44.42        43.06        43.06        8 x the tile's own run (5.553, 5.383 and
+                                                                5.383 mW)
+   Six SRAMs             24.77        24.78        24.78        24.0 as the specification counts them (2 mW a
+                                                                pattern SRAM, 6 mW a capture SRAM) and their
+                                                                Liberty leakage
+   Top's own cells       26.97        20.14        19.44        Clock 4.42, 4.25 and 3.74, sequential 8.52,
+                                                                8.68 and 8.66, combinational 14.03, 7.21 and
+                                                                7.03
+   Total                 96.17        87.98        87.27
+   ====================  ===========  ===========  ===========  ==============================================
 
 The top's own cells take 6.83 mW less than at release 1.1. On the smaller
 outline of release 1.1 the repair on the derated global routes buffered
@@ -691,4 +695,6 @@ netlist, DEF and GDS equalled those of the tile release of runs 61 to 65,
 and the top's those of run 68, byte for byte. ``make signoff`` took 1 hour
 15 minutes at 10 jobs, the tile's build and sign-off 5 minutes of it, the
 top's build 12 minutes and its sign-off 58; ``make handoff`` took 43
-seconds.
+seconds. The release run of release 1.3 (run 95, commit 0b274de) gave the
+tile of release 1.2 and the top of run 93 byte for byte; the tile's build
+and sign-off took 14 minutes and the top's build 27 at 10 jobs.

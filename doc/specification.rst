@@ -505,18 +505,18 @@ the top reads +9.0 ps at FF at sign-off and +5.8 ps in flat timing (runs
 37 and 38, and again with the clock-leaf move of the route stage in runs 45
 and 46). On the layout of release 1.2 the ECO at 8 ps left sign-off at
 +5.95 ps at FF, its capture clock 5 ps later than the flow's (run 66), so
-the ECO works to 11 ps: sign-off reads +9.3 ps and flat timing +5.3 ps
-(runs 70 and 71).
+the ECO works to 11 ps: sign-off read +9.3 ps and flat timing +5.3 ps
+(runs 70 and 71). On the layout of release 1.3 the same ECO leaves sign-off
+at +4.3 ps at FF and flat timing at +2.8 ps (runs 94 and 96), under both
+margins kept.
 
 The block takes at most 90.0 mW at TT on the sign-off workload from
 release 1.2 on, each tile counted with its own run and the SRAMs as above;
-it took 96.17 mW at release 1.1 and 89.995 mW at release 1.0.
+it took 87.27 mW at release 1.3, 87.98 mW at release 1.2, 96.17 mW at
+release 1.1 and 89.995 mW at release 1.0.
 
 13 RTL freeze
 =============
 
-The RTL is frozen at commit 896a9ba. Its last change, the reset bypass of
-section 8, was called for by the top's crossings check on the first routed
-top: "rst_n reaches u_coef.g_broadcast[0].u_gate_north.u_cell.ENA, which is
-no flip-flop ... and 1795 more". A later RTL change needs a reason from a
-report, a review or a failing test, named in its commit.
+The RTL is frozen at commit 64935bd. A later RTL change needs a reason from
+a report, a review or a failing test, named in its commit.

@@ -100,6 +100,23 @@ paths, the diagnosis and the fix.
    77    ffe_top     DRC, seed 3     8ba5e31     .      .      .       .         0     .           r19_release_1_2.rst
    78    ffe_top     DRC, seed 4     8ba5e31     .      .      .       .         0     .           r19_release_1_2.rst
    79    ffe_top     DRC, seed 5     8ba5e31     .      .      .       .         0     .           r19_release_1_2.rst
+   81    both        GDS, rebuilt    eceee40¶    +18    0      +11.1   .         0     .           r20_repair.rst (new machine)
+   82    ffe_top     bench           2d2836f     .      .      .       .         .     .           r20_repair.rst (4 runs fail)
+   83    ffe_top     bench           64935bd     .      .      .       .         .     .           r20_repair.rst (15 of 15)
+   84    ffe_top     bench, mutants  64935bd     .      .      .       .         .     .           r20_repair.rst (29 of 30)
+   85    ffe_top     stage checks    8108892     .      .      .       .         .     .           r20_repair.rst (bad inputs)
+   86    ffe_top     views           0e88b8a     .      .      .       .         .     .           r20_repair.rst (M7 columns)
+   87    ffe_top     hold ECO, GDS   64935bd     +18    0      +11.1   .         0     .           r20_repair.rst (new top)
+   88    ffe_tile    release PASS    64935bd     +27    0      +4.7    0         0     1,865       r20_repair.rst
+   89    ffe_top     record          64935bd     .      .      .       .         0     .           r20_repair.rst (port buffer)
+   90    ffe_top     gatesim         64935bd     .      .      .       .         .     .           r20_repair.rst
+   91    ffe_top     DRC, seed 1     64935bd     .      .      .       .         0     .           r20_repair.rst (run 87's GDS)
+   92    both        GDS, rebuilt    0e88b8a     +18    0      +11.1   .         0     .           r20_repair.rst (= run 87)
+   93    ffe_top     port buffer     d675317     +18    0      +11.1   .         0     .           r20_repair.rst (ECO)
+   94    ffe_top     record          d675317     +3     0      +4.3    0         0     .           r20_repair.rst (partial; 87.27 mW)
+   95    both        release PASS    0b274de     +3     0      +4.3    0         0     .           r20_repair.rst (release 1.3)
+   96    both        own checks      d675317     +12    0      +2.8    .         .     .           r20_repair.rst (flat timing)
+   97    both        CI              0b274de     .      .      .       .         .     .           r20_repair.rst
    ====  ==========  ==============  ==========  =====  =====  ======  ========  ====  ==========  ===========================
 
 \* Run 10 ran on the RTL of commit 896a9ba with the flow of commit eae4ef8
@@ -127,3 +144,10 @@ layout) with the changes that their record gives (the clock tree held in
 place; the clock-leaf move before the last full global route); both
 stopped at the global-route stage on overflow against the full capacity
 (50 and 5 tracks).
+
+¶ Run 81 began at commit eceee40 while the RTL repair of commit 64935bd was
+being written; its top synthesis read the repaired RTL, and its top layout
+equals run 87's byte for byte. Runs 87, 89, 90 and 91 ran in a clean clone
+of commit 64935bd; run 93 and the own checks of run 96 ran in a clone of
+commit d675317 on run 87's databases, with only the stages whose scripts
+changed run again.
