@@ -696,5 +696,6 @@ and the top's those of run 68, byte for byte. ``make signoff`` took 1 hour
 15 minutes at 10 jobs, the tile's build and sign-off 5 minutes of it, the
 top's build 12 minutes and its sign-off 58; ``make handoff`` took 43
 seconds. The release run of release 1.3 (run 95, commit 0b274de) gave the
-tile of release 1.2 and the top of run 93 byte for byte; the tile's build
-and sign-off took 14 minutes and the top's build 27 at 10 jobs.
+tile of release 1.2 and the top of run 93 byte for byte; ``make signoff``
+took 2 hours 15 minutes at 10 jobs, the tile's build and sign-off 14 minutes of it and
+the top's build 27.

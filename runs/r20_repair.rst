@@ -213,11 +213,11 @@ Run 95: release 1.3
 
 A clean clone of commit 0b274de, its ``build/`` a link to an empty folder,
 ran ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=10`` from 03:54
-(its top sign-off not finished when the work landed). The build gave the tile's netlist, DEF and GDS of release 1.2
+(2 h 15 min). The build gave the tile's netlist, DEF and GDS of release 1.2
 (``7b49da94``, ``4cca3309``, ``976bf0b7``) and the top's of run 93
 (``2994713f``, ``e86c058d``, ``96e2fa85``) byte for byte. The tile's build
 and whole sign-off took 14 minutes, the top's build 27 and its whole
-sign-off ran from 04:35.
+sign-off TOP2 h 15 min.
 
 The tile's run with the release bars (excerpt)::
 
@@ -228,13 +228,43 @@ The tile's run with the release bars (excerpt)::
     PASS  record       15 of 15 items passed, 0 s
     SIGNOFF PASS ffe_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
 
-The top's run with the release bars had passed these groups, among
-others, when the work landed, and had not ended::
+The top's run with the release bars (excerpt)::
 
+    PASS  crossings    6 of 6 items passed, 558 s
     PASS  mutants      2 of 2 items passed, 636 s
     PASS  lvs          7 of 7 items passed, 1248 s
     PASS  drc          3 of 3 items passed, 2725 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram7_256x256, fakeram_256x64
+            note: the deck ran on 194 of the die's 968 windows; --seed draws others
+            note: 207638 markers lie in 14 rules that stock blocks break too, and are not judged
     PASS  power        4 of 4 items passed, 3102 s
+    PASS  slack        36 of 36 items passed, 3848 s
+            note: paths that touch fakeram7_256x256, fakeram_256x64 are estimates: the timing views are typical only
+            note: timed by the project's Liberty views as given, not flat: ffe_tile
+    PASS  ir           2 of 2 items passed, 4248 s
+    PASS  clocks       16 of 16 items passed, 5348 s
+    PASS  routing      6 of 6 items passed, 5691 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... power_mw=87.272 period_ns=0.888 setup_slack_ns=0.003234 hold_slack_ns=0.004322 timed_endpoints=42 ...
+    SIGNOFF PASS ffe_top: 31 passed; not applicable: frozen, antenna, faults
+
+Both levels pass with the release bars, so release 1.3 is signed off and
+commit 0b274de carries the tag ``release-1.3``. Every figure of the top's
+run equals run 94's (the RTL simulation's time aside), with the record 18
+of 18, and the tile's equal runs 63, 64 and 88. The block's bench catches
+29 of 30 mutants (survivor 10) and 20 of 20 control mutants. Sign-off's
+DRC deck drew 194 windows of release 1.3's GDS with 0 violations.
+``flow/top/drc_windows.py`` named the squares that runs 91 and 95 drew::
+
+    run91: 194 windows on 182 distinct squares, in 39 of 44 columns and 22 of 22 rows
+    run95: 194 windows on 186 distinct squares, in 35 of 44 columns and 21 of 22 rows
+    all runs: 251 distinct squares (25.9% of the die), 117 drawn by more than one run
+
+Run 95 drew 186 squares of release 1.3's GDS, and run 91 65 more on the
+GDS before the port buffer; the other 717 were not checked by a deck on
+the new layout.
 
 Run 96: own checks and hand-off views
 =====================================
