@@ -40,8 +40,19 @@ if {$level eq "top"} {
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------- Slack
-# Setup at the slow corner, hold at the slow and the fast one.
-set checks {{SS max setup} {SS min hold} {FF min hold}}
+# Setup at the slow corner, hold at the slow and the fast one. Setup fails
+# below zero; hold fails below the margin that the Tradewind-FFE
+# Specification, section 12, keeps in flat timing (+3.0 ps), which
+# FLAT_HOLD_MARGIN_PS can only raise.
+set hold_margin 3.0
+if {[info exists ::env(FLAT_HOLD_MARGIN_PS)]} {
+    set given $::env(FLAT_HOLD_MARGIN_PS)
+    if {![string is double -strict $given] || $given < $hold_margin} {
+        error "check_flat_timing: FLAT_HOLD_MARGIN_PS must be a number of at least $hold_margin"
+    }
+    set hold_margin $given
+}
+set checks [list {SS max setup 0.0} [list SS min hold $hold_margin] [list FF min hold $hold_margin]]
 set lines  {}
 set failed 0
 file mkdir $out
@@ -50,7 +61,7 @@ file mkdir $out
 # slack of the first path in the report, which belongs to the first group,
 # and so read a crossing's max_delay path as the worst setup at SS.)
 foreach check $checks {
-    lassign $check corner delay name
+    lassign $check corner delay name bound
     sta::redirect_string_begin
     report_checks -scenes $corner -path_delay $delay -group_path_count 5 -sort_by_slack \
         -format full_clock_expanded
@@ -64,9 +75,9 @@ foreach check $checks {
         set failed 1
         continue
     }
-    set verdict [expr {$slack < 0 ? "FAIL" : "pass"}]
-    if {$slack < 0} { set failed 1 }
-    lappend lines [format "%-5s %s: worst slack %8.1f ps  %s" $name $corner $slack $verdict]
+    set verdict [expr {$slack < $bound ? "FAIL" : "pass"}]
+    if {$slack < $bound} { set failed 1 }
+    lappend lines [format "%-5s %s: worst slack %8.2f ps (at least %.1f)  %s" $name $corner $slack $bound $verdict]
 }
 
 set summary [open $out/flat_$level.rpt w]
