@@ -24,8 +24,9 @@ SIGNOFF_ARGS ?=
 
 .PHONY: all test model-test bench bench-tile bench-top early check-floorplan check-floorplan-top ci model signoff signoff-tile signoff-top checks release clean
 
-# Every layout result: the tile to GDS with its views, and the top to GDS.
-all: final-tile views-tile final-top
+# Every layout result: the tile to GDS with its views, the top to GDS, and
+# the readings of the top's ECO rounds (flow/top/eco_summary.py).
+all: final-tile views-tile final-top eco-after-top
 
 # The top is synthesized against the tile's timing views.
 synth-top: views-tile

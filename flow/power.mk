@@ -27,7 +27,7 @@ $(POWER_ROUTED):
 
 # ---------------------------------------------------------------- Parasitics
 # Each level is extracted from its DEF as for the flat timing checks
-# (tests/extract_spef.tcl). On release 1.1 these parasitics gave the
+# (flow/extract_spef.tcl). On release 1.1 these parasitics gave the
 # block's power within 0.1% of sign-off's, where the hand-off SPEF read
 # 1.3% over it.
 POWER_TOP_SPEF  ?= $(POWER_BUILD)/top.spef
@@ -36,13 +36,13 @@ POWER_LAYOUT    := $(POWER_TOP_NETLIST) $(POWER_TILE_NETLIST) $(POWER_TOP_SPEF) 
 
 # $(call power_extract,DEF,MACRO_LEFS,SPEF)
 power_extract = mkdir -p $(dir $(3)) && SPEF_DEF=$(1) SPEF_OUT=$(3) SPEF_MACRO_LEFS='$(2)' \
-	$(MEASURE) -o $(3).usage openroad -no_splash -exit tests/extract_spef.tcl > $(3).log 2>&1 \
+	$(MEASURE) -o $(3).usage openroad -no_splash -exit flow/extract_spef.tcl > $(3).log 2>&1 \
 	|| { tail -20 $(3).log; exit 1; }
 
-$(POWER_BUILD)/tile.spef: $(POWER_TILE_DEF) tests/extract_spef.tcl
+$(POWER_BUILD)/tile.spef: $(POWER_TILE_DEF) flow/extract_spef.tcl
 	$(call power_extract,$(POWER_TILE_DEF),,$@)
 
-$(POWER_BUILD)/top.spef: $(POWER_TOP_DEF) $(POWER_TILE_LEF) tests/extract_spef.tcl
+$(POWER_BUILD)/top.spef: $(POWER_TOP_DEF) $(POWER_TILE_LEF) flow/extract_spef.tcl
 	$(call power_extract,$(POWER_TOP_DEF),$(POWER_TILE_LEF) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
 		$(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef,$@)
 

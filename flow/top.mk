@@ -105,8 +105,61 @@ TOP_ECO_IN := $(TOP_SESSION_IN) $(TOP_BUILD)/vt.odb flow/top/eco.tcl
 
 eco-top: vt-top
 	$(call stage,$(TOP_BUILD)/eco,$(TOP_ECO_IN), \
-		$(TOP_BUILD)/eco.odb, \
+		$(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.def $(TOP_BUILD)/eco.v, \
 		$(call layout,flow/top/eco.tcl,$(TOP_BUILD),$(TOP_BUILD)/eco.log,$(TOP_SYNTH)/ffe_top.v))
+
+# ---------------------------------------------------------------- Hold ECO against the checks' readings
+# The first round's database is read as sign-off and flat timing read it
+# (flow/top/eco_reading.tcl), and a second round repairs against those
+# readings (flow/top/eco_mend.tcl). The mended database is read again
+# (make eco-after-top, part of make all), which no later stage takes.
+TOP_ECO_MACRO_LEFS := $(TILE_LEF) $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeram7_256x256.lef
+TOP_ECO_READINGS   := $(TOP_BUILD)/eco_reading
+
+# $(call eco_spef,NAME,DEF,MACRO_LEFS,CUTS)
+eco_spef = $(call stage,$(TOP_ECO_READINGS)/$(1),$(2) $(3) flow/extract_spef.tcl, \
+	$(TOP_ECO_READINGS)/$(1).spef, \
+	SPEF_DEF=$(2) SPEF_OUT=$(TOP_ECO_READINGS)/$(1).spef SPEF_MACRO_LEFS='$(3)' SPEF_CUTS=$(4) \
+	$(MEASURE) -o $(TOP_ECO_READINGS)/$(1).usage $(PIN) openroad -no_splash -exit flow/extract_spef.tcl \
+	> $(TOP_ECO_READINGS)/$(1).log 2>&1 || { tail -20 $(TOP_ECO_READINGS)/$(1).log; exit 1; })
+
+# $(call eco_reading,LABEL,NETLIST,TOP_SPEF,READING,CORNER)
+eco_reading = $(call stage,$(TOP_ECO_READINGS)/$(1)_$(4)_$(5),$(2) $(3) build/tile/final.v \
+	$(TOP_ECO_READINGS)/tile_plain.spef $(TILE_LIBS) $(TOP_SDC) flow/top/eco_reading.tcl flow/top/hold_ends.tcl, \
+	$(TOP_ECO_READINGS)/$(1)_$(4)_hold_$(5)_func.tsv, \
+	READING=$(4) READING_CORNER=$(5) READING_OUT=$(TOP_ECO_READINGS)/$(1) \
+	READING_TOP_NETLIST=$(2) READING_TOP_SPEF=$(3) \
+	READING_TILE_NETLIST=build/tile/final.v READING_TILE_SPEF=$(TOP_ECO_READINGS)/tile_plain.spef \
+	$(MEASURE) -o $(TOP_ECO_READINGS)/$(1)_$(4)_$(5).usage $(PIN) sta -no_splash -exit flow/top/eco_reading.tcl \
+	> $(TOP_ECO_READINGS)/$(1)_$(4)_$(5).log 2>&1 || { tail -20 $(TOP_ECO_READINGS)/$(1)_$(4)_$(5).log; exit 1; })
+
+# $(call eco_readings,LABEL,STEM) reads $(STEM).def and $(STEM).v.
+define eco_readings
+	$(call eco_spef,$(1)_cuts,$(2).def,$(TOP_ECO_MACRO_LEFS),platform)
+	$(call eco_spef,$(1)_plain,$(2).def,$(TOP_ECO_MACRO_LEFS),none)
+	$(call eco_reading,$(1),$(2).v,$(TOP_ECO_READINGS)/$(1)_cuts.spef,alone,FF)
+	$(call eco_reading,$(1),$(2).v,$(TOP_ECO_READINGS)/$(1)_cuts.spef,alone,SS)
+	$(call eco_reading,$(1),$(2).v,$(TOP_ECO_READINGS)/$(1)_plain.spef,flat,FF)
+endef
+
+.PHONY: eco-reading-top eco-mend-top eco-after-top
+eco-reading-top: eco-top final-tile
+	$(call eco_spef,tile_plain,build/tile/final.def,,none)
+	$(call eco_readings,eco,$(TOP_BUILD)/eco)
+
+TOP_ECO_MEND_IN := $(TOP_SESSION_IN) $(TOP_BUILD)/eco.odb flow/top/eco_mend.tcl flow/top/hold_ends.tcl \
+                   $(foreach table,alone_hold_FF alone_setup_SS flat_hold_FF,$(foreach mode,free func, \
+                       $(TOP_ECO_READINGS)/eco_$(table)_$(mode).tsv))
+
+eco-mend-top: eco-reading-top
+	$(call stage,$(TOP_BUILD)/eco_mend,$(TOP_ECO_MEND_IN), \
+		$(TOP_BUILD)/eco_mend.odb $(TOP_BUILD)/eco_mend.def $(TOP_BUILD)/eco_mend.v, \
+		ECO_READINGS=$(TOP_ECO_READINGS)/eco \
+		$(call layout,flow/top/eco_mend.tcl,$(TOP_BUILD),$(TOP_BUILD)/eco_mend.log,$(TOP_SYNTH)/ffe_top.v))
+
+eco-after-top: eco-mend-top
+	$(call eco_readings,after,$(TOP_BUILD)/eco_mend)
+	@python3 flow/top/eco_summary.py $(TOP_ECO_READINGS) | tee $(TOP_BUILD)/reports/eco_readings.rpt
 
 # ---------------------------------------------------------------- Fill, checks and GDS
 # KLayout streams the final DEF with the cells' layouts and merges the
@@ -116,12 +169,12 @@ TOP_CELL_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(TILE_LEF) $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeram7_256x256.lef
 TOP_CELL_GDS  := $(foreach flavor,L R,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) build/tile/final.gds
 
-TOP_FINAL_IN := $(FLOW_HOOKS_IN) $(TOP_BUILD)/eco.odb $(TOP_SDC) $(TILE_LIBS) $(TILE_LEF) build/tile/final.gds \
+TOP_FINAL_IN := $(FLOW_HOOKS_IN) $(TOP_BUILD)/eco_mend.odb $(TOP_SDC) $(TILE_LIBS) $(TILE_LEF) build/tile/final.gds \
                 $(FLOW_COMMON_IN) flow/final_layout.tcl flow/final_timing.tcl flow/top/views.tcl \
                 flow/top/clock_figures.tcl flow/top/finish.tcl flow/gds_time.py
 TOP_FINAL    := $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.gds
 
-final-top: eco-top
+final-top: eco-mend-top
 	$(call stage,$(TOP_BUILD)/final,$(TOP_FINAL_IN),$(TOP_FINAL), \
 		$(call layout,flow/top/finish.tcl,$(TOP_BUILD),$(TOP_BUILD)/final.log,$(TOP_SYNTH)/ffe_top.v) && \
 		$(call stream_gds,ffe_top,$(TOP_BUILD)/final.def,$(TOP_CELL_LEFS),$(TOP_CELL_GDS), \

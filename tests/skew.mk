@@ -29,10 +29,10 @@ endif
 
 # ---------------------------------------------------------------- Parasitics
 # $(call skew_extract,NAME,DEF,MACRO_LEFS)
-skew_extract = $(call stage,$(SKEW_BUILD)/$(1)_spef,$(2) $(3) tests/extract_spef.tcl, \
+skew_extract = $(call stage,$(SKEW_BUILD)/$(1)_spef,$(2) $(3) flow/extract_spef.tcl, \
 	$(SKEW_BUILD)/$(1).spef, \
 	SPEF_DEF=$(2) SPEF_OUT=$(SKEW_BUILD)/$(1).spef SPEF_MACRO_LEFS='$(3)' \
-	$(MEASURE) -o $(SKEW_BUILD)/$(1)_spef.usage openroad -no_splash -exit tests/extract_spef.tcl \
+	$(MEASURE) -o $(SKEW_BUILD)/$(1)_spef.usage openroad -no_splash -exit flow/extract_spef.tcl \
 	> $(SKEW_BUILD)/$(1)_spef.log 2>&1 || { tail -20 $(SKEW_BUILD)/$(1)_spef.log; exit 1; })
 
 # ---------------------------------------------------------------- Check

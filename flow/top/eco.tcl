@@ -4,18 +4,15 @@
 # The routed top is read back and every hold end, at every corner, with the
 # scan controls free and then in the mission mode, is brought to
 # ECO_HOLD_MARGIN_PS on wires extracted exactly; setup is kept. The cells that the ECO adds are placed
-# and routed in the routed database, which the finish stage then takes.
+# and routed in the routed database, which the second round then takes.
 #
-# Why a wider margin than the route stage's 2 ps: three extractions read the
-# top's hold ends within about 4 ps of one another. On the first routed top
-# (commit 09134f8) the flow read +3.0 ps at FF, sign-off +0.7 ps, and the flat
-# timing of both levels (tests/check_flat_timing.tcl) -0.45 ps into capture
-# SRAM 2's write data. The SRAMs also have one typical view for every corner.
-# On run 61's layout the flow read +8.22 ps at FF into
-# u_capture.data_q[195] after the ECO at 8 ps, and sign-off +5.95 ps on
-# the same path (run 66), its capture clock 5 ps later: under the +6.1 ps
-# that the specification keeps at FF (section 12). The margin is 11 ps, so
-# that a gap of 3 ps leaves sign-off above +8 ps.
+# The route stage repairs hold to 2 ps. This first round brings every end to
+# 11 ps on the router's own extraction, and the second round
+# (flow/top/eco_mend.tcl) repairs the ends that the readings of sign-off and
+# of flat timing still put under 11 ps. The margin stays above those that the
+# Tradewind-FFE Specification keeps (section 12: +6.1 ps at FF at sign-off,
+# +3.0 ps in flat timing), since the readings of an end still part by a
+# picosecond or two once the second round has added its cells.
 
 set design_db $::env(FLOW_OUT)/vt.odb
 source flow/top/session.tcl
@@ -111,3 +108,6 @@ puts $summary "cells added [expr {[llength [[ord::get_db_block] getInsts]] - $co
 close $summary
 
 write_db $out/eco.odb
+# The readings of the second round time the DEF and the netlist.
+write_def $out/eco.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_*} $out/eco.v

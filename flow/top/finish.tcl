@@ -2,7 +2,7 @@
 # finish.tcl    Top fill, final checks, netlist and GDS
 # ----------------------------------------------------------------------------
 
-set design_db $::env(FLOW_OUT)/eco.odb
+set design_db $::env(FLOW_OUT)/eco_mend.odb
 source flow/common.tcl
 source flow/top/views.tcl
 source flow/top/clock_figures.tcl
