@@ -75,9 +75,9 @@ The findings and their coverage are listed in the following table.
    DR-14  serious   An outline taken with placed timing within 5% of the period could not   An outline is taken only with WNS of at least 0 and TNS 0 at SS on repaired   floorplan study, runs 28 to 35 (placed and repaired global-
                     close with the RTL frozen: release 1.0 lost 46.9 ps from placement to   global routes, or a placed WNS of at least +47 ps                             route slack of each outline)
                     repaired global routes
-   DR-15  serious   The work order let the hold margins of section 12 fall with an          The margins stay at least +6.1 ps at FF at the top and +3.0 ps in flat        release 1.3, runs 94 and 96: sign-off hold +4.3 ps at FF,
-                    explanation, while the SRAM write-data paths that set them are the      timing; a miss is listed with its figure
-                    ones that a new outline moves                                                                                                                         flat hold +2.8 ps, both listed as misses (release 1.2: +9.3 and +5.3)
+   DR-15  serious   The work order let the hold margins of section 12 fall with an          The margins stay at least +6.1 ps at FF at the top and +3.0 ps in flat        release 1.4, runs 105 and 103: sign-off hold +10.8 ps at FF, 
+                    explanation, while the SRAM write-data paths that set them are the      timing. The sign-off margin is a goal of the limits, the flat check fails     flat hold +5.73 ps; both bars failed on release 1.3's layout
+                    ones that a new outline moves                                           under +3.0 ps, and the hold ECO repairs each end against both readings        (+4.3 and +2.8 ps, runs 98 and 99)
    DR-16  serious   Moving "long-wire repair" ahead of the tree missed the repair that      A derated global route with its repair runs before the tree; after it only    runs 55 and 61: skew through the hierarchy 38.4 ps at SS,
                     added the buffers: the 15,866 buffers come from the repair on the       setup and hold repair and the clock-leaf move remain. The buffers were the    no clocked pin over 55 ps on the global routes
                     derated global routes after the tree                                    router's crosstalk cures, now left out (run 53)

@@ -16,17 +16,20 @@ codes in the serializer's slot order, nine cycles later. The block
 ``ffe_top`` holds eight hardened ``ffe_tile`` partitions and six SRAMs, and
 is delivered as a hard macro.
 
-Each figure below names the run that made it. Release 1.3 (commit
-0b274de, run 95) keeps the outline of release 1.1 (438.48 x 219.24 um
+Each figure below names the run that made it. Release 1.4 (commit
+a02cb13, run 105) keeps the outline of release 1.1 (438.48 x 219.24 um
 against 467.1 x 233.55 um at release 1.0) and the flow and tile of release
-1.2, with the RTL of commit 64935bd. Its floorplan, pins, macro placements,
-supply straps and M7 columns are those of release 1.1, whose figures name
-runs 36, 37, 44 and 46. The figures of the top's timing, clocks, IR drop
-and power name the runs on release 1.3's layout: the top of run 93,
-recorded by its sign-off checks in run 94 and signed off in run 95, with
-the own checks of run 96. The tile is the tile release of runs 61 to 64
-(its whole sign-off again in runs 69, 88 and 95). Release 1.2's figures
-(commit 57ef754, runs 68 to 76) are given beside them where they changed.
+1.2, with the RTL of commit 64935bd. Its layout is release 1.3's with 74
+cells more from the second round of the hold ECO, which leaves the clock
+trees, floorplan and pins as they were. Its floorplan, pins, macro
+placements, supply straps and M7 columns are those of release 1.1, whose
+figures name runs 36, 37, 44 and 46. The figures of the top's timing,
+clocks, IR drop and power name the runs on release 1.4's layout: the top
+of run 101, recorded by its sign-off checks in run 102 and signed off in
+run 105, with the own checks of run 103. The tile is the tile release of
+runs 61 to 64 (its whole sign-off again in runs 69, 88, 95 and 105).
+Release 1.3's figures (commit 0b274de, runs 93 to 96) are given beside
+them where they changed.
 
 The outlines of both levels are given in the following table. The origin of
 each is its lower left corner at (0, 0).
@@ -222,8 +225,9 @@ measured drops are given in the following table, at a supply of 0.7 V.
    ============  =====  ==========================  ================================  =============
    ``ffe_tile``  0.4%   0.107% (0.75 mV)            0.109% (0.76 mV)                  69 (tile release
                                                                                       of run 63)
-   ``ffe_top``   1.6%   1.316% (9.21 mV), at        1.041% (7.29 mV), at capture      94 (on run 93's
-                        capture SRAM 0              SRAM 2                            layout)
+   ``ffe_top``   1.6%   1.316% (9.21 mV), at        1.041% (7.29 mV), at capture      102 (on run 101's
+                        capture SRAM 0              SRAM 2                            layout; the same
+                                                                                      in run 94)
    ============  =====  ==========================  ================================  =============
 
 The worst figures of the two levels add up to 1.42% on VDD, against 2%
@@ -288,8 +292,8 @@ an SRAM is idle.
 
 The insertion delay of each clock, as the mean arrival at its port
 registers, and the spread of the port registers about that mean are given
-in the following table (sign-off checks of run 94, on the release 1.3
-layout). The block has 1,375 main-clock and 102 ring-clock port registers
+in the following table (sign-off checks of run 102, on the release 1.4
+layout, the same as release 1.3's in run 94). The block has 1,375 main-clock and 102 ring-clock port registers
 in functional mode. At release 1.2 (run 70) the main clock's mean was
 363.1, 279.6 and 232.2 ps, with the port registers within 16.6, 13.5 and
 13.0 ps.
@@ -308,7 +312,7 @@ in functional mode. At release 1.2 (run 70) the main clock's mean was
 The sign-off bar for the port registers is 5% of the period, 44.4 ps for
 ``clk``, and the specification's target is 30 ps (Tradewind-FFE
 Specification, section 12). The clock slew at the register pins is at most
-33.5 ps at TT, against sign-off's 60 ps (run 94; 25.6 ps at release 1.2,
+33.5 ps at TT, against sign-off's 60 ps (runs 94 and 102; 25.6 ps at release 1.2,
 run 70, and 38.0 ps at release 1.1, run 45). The route stage first moves
 any register whose clock pin reads over 55 ps on the global routes to a
 nearer leaf of the same root. On release 1.1's layout it moved four feed
@@ -319,7 +323,8 @@ tree, and no clocked pin reads over 55 ps on its global routes (run 68).
 The skew through the hierarchy is measured by the project's own check
 (``make check-skew``), which times every main-clock register of the block,
 the tiles' registers included, with the parasitics of both levels. Its
-figures on the layout of release 1.3 (run 96) are given in the following
+figures on the layout of release 1.4 (run 103, the same as release 1.3's in
+run 96) are given in the following
 table, against a limit of 100 ps. The earliest clock pin is capture SRAM
 1's at SS and a tile register (``u_tile_6``) at TT and FF, and the latest
 a capture write-word register (``u_capture.write_word_q[7]``) at every
@@ -499,13 +504,13 @@ location gave release 1.1 another split of the same counts.
    ================================  ============  ======  ============
 
 The chains hold no lock-up latches, and the block has no latch (structure
-checks of runs 46, 74 and 94). Every step of a chain, the step from a
+checks of runs 46, 74, 94 and 102). Every step of a chain, the step from a
 tile's last flop to the top's first included, is a timed path whose hold
 the block's repair meets with the scan controls free. The worst hold in
-shift mode is +4.3 ps at FF and the worst setup +5,475.1 ps at SS (run 94;
-+9.3 and +5,474.6 ps at release 1.2, run 74). The routed block shifts a
+shift mode is +10.8 ps at FF and the worst setup +5,475.1 ps at SS (run 102;
++4.3 ps of hold at release 1.3, run 94). The routed block shifts a
 pattern through all 17 chains before and after one capture cycle (``make
-scan-top`` in run 96, 35 passed and 0 failed).
+scan-top`` in run 103, 35 passed and 0 failed).
 
 9 SRAM timing model
 ===================
@@ -532,7 +537,8 @@ views.
 
 The block takes 87.27 mW at TT in the ``workload`` run of its testbench
 (4,700 ns, ``clk`` at 888 ps and ``ring_clk`` at 10 ns, functional mode),
-sign-off checks of run 94 on the release 1.3 layout; the specification
+sign-off checks of run 102 on the release 1.4 layout (87.275 mW, against
+87.272 mW at release 1.3 in run 94); the specification
 holds it to at most 90.0 mW (section 12). Its parts are given in the
 following table, with release 1.1's (run 46) and release 1.2's (run 70)
 beside them.
@@ -540,7 +546,7 @@ beside them.
 .. table:: Power at the workload, TT
 
    ====================  ===========  ===========  ===========  ==============================================
-   Part                  Release 1.1  Release 1.2  Release 1.3  Basis
+   Part                  Release 1.1  Release 1.2  Release 1.4  Basis
                          (mW)         (mW)         (mW)
    ====================  ===========  ===========  ===========  ==============================================
    Eight tiles           44.42        43.06        43.06        8 x the tile's own run (5.553, 5.383 and
@@ -642,7 +648,11 @@ and ``build/handoff/ffe_top``, with a manifest of their checksums
 (``build/handoff/manifest.csv``). Each level has its GDS, abstract LEF,
 Liberty at SS, TT and FF, netlist, SPEF at each corner and SDC for each
 mode and corner. ASAP7 has one set of extraction rules, so the three SPEFs of a level
-are equal. The serializer pin order and the black-box stubs of both levels
+are equal. The SPEFs are the router's extraction, which reads the top's
+hold and setup ends 1.7 ps apart from sign-off's OpenRCX extraction on
+average and up to 19 ps apart (run 100). The top's hold ECO repairs
+against OpenRCX's reading, so the chip's own timing of the block should
+extract it again with its own tool or allow for that spread. The serializer pin order and the black-box stubs of both levels
 are committed in ``doc/views``. ``make check-views`` checks the abstracts
 against the layouts, the stubs against the RTL's ports and the Liberty
 against flat timing of the layout.
@@ -698,4 +708,7 @@ top's build 12 minutes and its sign-off 58; ``make handoff`` took 43
 seconds. The release run of release 1.3 (run 95, commit 0b274de) gave the
 tile of release 1.2 and the top of run 93 byte for byte; ``make signoff``
 took 2 hours 15 minutes at 10 jobs, the tile's build and sign-off 14 minutes of it and
-the top's build 27.
+the top's build 27. The release run of release 1.4 (run 105, commit a02cb13) gave
+the tile of release 1.2 and the top of run 101 byte for byte; ``make
+signoff`` took 2 hours 12 minutes at 10 jobs, the tile's build and sign-off
+9 minutes of it, the top's build 35 and its sign-off 1 hour 28 minutes.

@@ -489,31 +489,26 @@ hierarchy, tile registers included, is at most 100 ps, and SLVT cells are at
 most 28% of the cells at each level.
 
 Hold repair works to a margin above the 8 ps hold uncertainty, because the
-flow's extraction, sign-off's and the flat timing of both levels read the
-same hold ends a few picoseconds apart. The tile is repaired to 5 ps after
+router's extraction, sign-off's and the flat timing of both levels read the
+same hold end a few picoseconds apart. The tile is repaired to 5 ps after
 the clock tree and after routing, since a tile register's hold reads 4 to
 6 ps worse in flat timing than in the tile alone. The top is routed with a
-2 ps margin and then brought to 11 ps by the hold ECO on the routed database.
-On the first routed top the three readings of its worst hold end spread
-over 3.5 ps (flow +3.0 ps, sign-off +0.7 ps, flat timing -0.45 ps at FF into
-a capture SRAM's write data), and the SRAMs have one typical view for every
-corner, so 8 ps leaves the flat check above zero. The margins kept at
-sign-off are +6.1 ps at FF at the top and +3.0 ps in flat timing, and no
-later change may take either lower. On the outline of release 1.1 the
-hold ECO repairs the mission mode as well as the scan controls free, and
-the top reads +9.0 ps at FF at sign-off and +5.8 ps in flat timing (runs
-37 and 38, and again with the clock-leaf move of the route stage in runs 45
-and 46). On the layout of release 1.2 the ECO at 8 ps left sign-off at
-+5.95 ps at FF, its capture clock 5 ps later than the flow's (run 66), so
-the ECO works to 11 ps: sign-off read +9.3 ps and flat timing +5.3 ps
-(runs 70 and 71). On the layout of release 1.3 the same ECO leaves sign-off
-at +4.3 ps at FF and flat timing at +2.8 ps (runs 94 and 96), under both
-margins kept.
+2 ps margin and then brought to 11 ps by a hold ECO of two rounds on the
+routed database. The first round repairs on the router's own extraction.
+The second reads every end of the top as sign-off reads it (one corner in
+the session, OpenRCX with the platform's via resistance) and as the flat
+timing check reads it. Where either reading puts an end under 11 ps, the
+difference from the router's reading is added to that end's hold
+uncertainty in the repair, so that the end is repaired to 11 ps as the
+checks time it. The margins kept at sign-off are +6.1 ps at FF at the top
+and +3.0 ps in flat timing, and no later change may take either lower. The
+released layout reads +10.8 ps at FF at sign-off and +5.7 ps in
+flat timing, on a tile register, with the top's own ends at +10.4 ps (runs
+105 and 103).
 
-The block takes at most 90.0 mW at TT on the sign-off workload from
-release 1.2 on, each tile counted with its own run and the SRAMs as above;
-it took 87.27 mW at release 1.3, 87.98 mW at release 1.2, 96.17 mW at
-release 1.1 and 89.995 mW at release 1.0.
+The block takes at most 90.0 mW at TT on the sign-off workload, each tile
+counted with its own run and the SRAMs as above. The released layout takes
+87.27 mW (run 105).
 
 13 RTL freeze
 =============

@@ -117,6 +117,15 @@ paths, the diagnosis and the fix.
    95    both        release PASS    0b274de     +3     0      +4.3    0         0     .           r20_repair.rst (release 1.3)
    96    both        own checks      d675317     +12    0      +2.8    .         .     .           r20_repair.rst (flat timing)
    97    both        CI              0b274de     .      .      .       .         .     .           r20_repair.rst
+   98    ffe_top     sign-off goal   04138be     +3     0      +4.3    .         .     .           r21_hold_readings.rst (fails)
+   99    both        flat timing     04138be     +12    0      +2.8    .         .     .           r21_hold_readings.rst (fails)
+   100   ffe_top     readings        04138be     .      .      +4.3    .         .     .           r21_hold_readings.rst (probes)
+   101   ffe_top     hold ECO        593de4a     +18    0      +11.3   .         0     .           r21_hold_readings.rst (2nd round)
+   102   ffe_top     record          593de4a     +3     0      +10.8   0         0     .           r21_hold_readings.rst (partial)
+   103   both        own checks      dcc2c15     +12    0      +5.7    .         .     .           r21_hold_readings.rst (flat timing)
+   104   ffe_top     fault runs      593de4a     .      .      .       .         .     .           r21_hold_readings.rst
+   105   both        release PASS    a02cb13     +3     0      +10.8   0         0     .           r21_hold_readings.rst (release 1.4)
+   106   both        CI              a02cb13     .      .      .       .         .     .           r21_hold_readings.rst
    ====  ==========  ==============  ==========  =====  =====  ======  ========  ====  ==========  ===========================
 
 \* Run 10 ran on the RTL of commit 896a9ba with the flow of commit eae4ef8
